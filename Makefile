@@ -17,6 +17,9 @@ export CLOCK_PS := 941
 export BLOCK_DIR := $(abspath $(BUILD))
 
 BLACKBOXES_btr_top := btr_port
+SRAMS_btr_port := fakeregfile_32x46 fakeram7_256x32
+SRAMS_btr_top := fakeregfile_128x64 fakeram7_256x32
+PYTHON_EXE ?= python3
 ABSTRACT_CORNERS := slow fast typical
 
 COMMON_TCL := flow/setup.tcl flow/scan.tcl
@@ -31,14 +34,15 @@ define run_openroad
 	  || (tail -40 $(basename $@).log; exit 1)
 endef
 
-.PHONY: all port top synth floorplan pdn global place reports abstract bumps ci-flow early clean-port clean-top
+
+.PHONY: signoff all port top synth floorplan pdn global place reports abstract handoff sram-views bumps ci-flow early clean-port clean-top
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: port top
 
-port: $(PORT)/5_place.odb $(PORT)/reports/place.txt $(ABSTRACT)
-top: $(TOP)/5_place.odb $(TOP)/reports/place.txt
+port: $(PORT)/final.gds $(PORT)/reports/place.txt $(ABSTRACT)
+top: $(TOP)/final.gds $(TOP)/reports/place.txt
 
 # SYNTHESIS
 $(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/abc_delay.script
@@ -63,6 +67,29 @@ $(BUILD)/%/4_global.odb: $(BUILD)/%/3_pdn.odb flow/global_place.tcl
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/place.tcl
 	$(call run_openroad,$*,flow/place.tcl)
 
+# CLOCK TREE, ROUTING AND FINISH
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl
+	$(call run_openroad,$*,flow/cts.tcl)
+
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl
+	$(call run_openroad,$*,flow/global_route.tcl)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/detail_route.tcl
+	$(call run_openroad,$*,flow/detail_route.tcl)
+
+# The database, DEF and netlist are written before extraction; the SPEF and reports follow.
+$(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/final.tcl
+	$(call run_openroad,$*,flow/final.tcl)
+
+$(PORT)/final.gds: $(PORT)/final.odb scripts/flow_gds.py
+	$(PYTHON_EXE) scripts/flow_gds.py --def $(PORT)/final.def --top btr_port --allow-empty 'fake.*' \
+	  $(foreach macro,$(SRAMS_btr_port),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) --out $@ > $(PORT)/gds.log 2>&1 \
+	  || (cat $(PORT)/gds.log; exit 1)
+$(TOP)/final.gds: $(TOP)/final.odb $(PORT)/final.gds scripts/flow_gds.py
+	$(PYTHON_EXE) scripts/flow_gds.py --def $(TOP)/final.def --top btr_top --allow-empty 'fake.*' \
+	  $(foreach macro,$(SRAMS_btr_top),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  --lef $(PORT)/btr_port.lef --gds $(PORT)/final.gds --out $@ > $(TOP)/gds.log 2>&1 || (cat $(TOP)/gds.log; exit 1)
+
 # REPORTS
 $(BUILD)/%/reports/place.txt: $(BUILD)/%/5_place.odb flow/report.tcl flow/ir.tcl scripts/flow_cells.py scripts/flow_paths.py scripts/flow_sram_power.py
 	@mkdir -p $(dir $@)
@@ -77,18 +104,55 @@ $(BUILD)/%/reports/place.txt: $(BUILD)/%/5_place.odb flow/report.tcl flow/ir.tcl
 	  $(BUILD)/$*/reports/worst_paths.txt > $@
 	grep -h "Worstcase IR drop\|Percentage drop" $(BUILD)/$*/reports/ir.txt >> $@
 
-# PARTITION VIEWS
-# Each timing view is written in a session with only its own corner loaded.
+# VIEWS
+# Each timing view is written in a session with only its own corner loaded, and each mode's SDC in its own.
+define level_views
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=slow VIEW=lef)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl constraints/$(1)_func.sdc
+	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=$$* VIEW=lib)
+$(BUILD)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/abstract.tcl constraints/$(1)_%.sdc constraints/$(1)_drive.sdc
+	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=slow VIEW=sdc MODE=$$*)
+endef
+$(eval $(call level_views,btr_port))
+$(eval $(call level_views,btr_top))
 abstract: $(ABSTRACT)
-$(PORT)/btr_port.lef: $(PORT)/5_place.odb flow/abstract.tcl
-	$(call run_openroad,btr_port,flow/abstract.tcl,CORNERS=slow VIEW=lef)
-$(PORT)/btr_port_%.lib: $(PORT)/5_place.odb flow/abstract.tcl constraints/btr_port_func.sdc
-	$(call run_openroad,btr_port,flow/abstract.tcl,CORNERS=$* VIEW=lib)
+
+# HAND-OFF
+# GDS, LEF, Liberty at each corner, netlist, SPEF and each mode's SDC of both levels, in one folder each.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS = $(1).gds $(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc
+handoff: $(foreach level,btr_port btr_top,$(addprefix $(HANDOFF)/$(level)/,$(call HANDOFF_VIEWS,$(level))))
+define level_handoff
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/$(1).%: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/final.$$* $$@
+$(HANDOFF)/$(1)/%: $(BUILD)/$(1)/%
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+$(eval $(call level_handoff,btr_port))
+$(eval $(call level_handoff,btr_top))
+
+# SIGN-OFF SRAM VIEWS
+# The sign-off configurations read the kit's SRAM views without internal power, and add the load by power.macro_mw.
+SRAM_VIEWS := build/sram_views
+$(SRAM_VIEWS)/%.lib: scripts/flow_sram_power.py
+	$(PYTHON) scripts/flow_sram_power.py --no-internal $(SRAM_VIEWS)
+sram-views: $(SRAM_VIEWS)/fakeregfile_32x46.lib $(SRAM_VIEWS)/fakeram7_256x32.lib $(SRAM_VIEWS)/fakeregfile_128x64.lib
 
 # BUMPS
 # The bumps as source points on the top's M9 straps, for the sign-off configuration's power sources.
 $(TOP)/bump_sources.toml: $(TOP)/3_pdn.odb scripts/flow_bumps.py
 	$(OPENROAD) -python -no_init -exit scripts/flow_bumps.py $< $@
+
+# SIGN-OFF
+# Both levels to GDS with their hand-off views, then the sign-off command at each level and the own checks.
+signoff: all handoff sram-views bumps
+	BUILD=$(BUILD) PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) sh scripts/make_signoff.sh
 
 # SHORTHANDS
 synth: $(PORT)/1_synth.v

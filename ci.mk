@@ -1,5 +1,5 @@
 # CI
-# The test command of the README. The bench runs with mutants at both levels, the partition goes
+# The test command of the README. The bench runs with mutants and coverage at both levels, the partition goes
 # through global placement with its floorplan check, and each level gets its early sign-off run.
 CI_BUILD := $(BUILD)/ci
 CI_PORT := $(CI_BUILD)/btr_port
@@ -14,14 +14,15 @@ ci-tests:
 	$(PYTHON) tests/unit/ctrl_run.py
 	sh tests/unit/run_dsp.sh 7
 
-ci-bench-port:
-	signoff run signoff/btr_port.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_port
+ci-bench-port: sram-views
+	signoff run signoff/btr_port.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_port
 
-ci-bench-top:
-	signoff run signoff/btr_top.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_top
+ci-bench-top: sram-views
+	signoff run signoff/btr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_top
 
 # The top's early run reads the partition's abstract, written here from its global placement.
 ci-early: ci-flow
+	$(MAKE) sram-views
 	signoff run signoff/btr_port.toml --early $(CI_PORT)/4_global.odb
 	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/btr_top/1_synth.v
 	DESIGN=btr_port OUT=$(CI_PORT)/ STAGE=4_global CORNERS=slow VIEW=lef $(OPENROAD) -no_init -exit flow/abstract.tcl \

@@ -33,3 +33,8 @@ set max_fanout 24
 set place_timing_driven 1
 set place_displacement {27 27}
 set max_layer M6
+# Hold is repaired 6 ps beyond the SDC, the gap seen between a block alone and flat timing.
+set hold_margin 6
+
+# ROUTING
+set route_adjustment 0.25

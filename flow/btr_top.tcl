@@ -40,3 +40,8 @@ set place_timing_driven 1
 # Repeaters on nets that cross a partition can land far from any row, so legalization may move them further.
 set place_displacement {200 60}
 set max_layer M7
+# Hold is repaired 4 ps beyond the SDC, for the gap between the partition views and flat timing.
+set hold_margin 4
+
+# ROUTING
+set route_adjustment 0.25

@@ -59,7 +59,8 @@ def main():
                     points[net].append((centre, y + offset))
 
     with open(args.out, "w") as toml:
-        toml.write(f"# Written by scripts/flow_bumps.py from {args.odb}: {columns} x {rows} bumps at {BUMP_PITCH:g} um.\n")
+        toml.write(f"# Written by scripts/flow_bumps.py from the top's power grid: {columns} x {rows} bumps at {BUMP_PITCH:g} um.\n")
+        toml.write("[power]\n")
         for net in ("VDD", "VSS"):
             items = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points[net])
             toml.write(f"sources.{net} = [{items}]\n")

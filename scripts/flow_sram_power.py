@@ -37,6 +37,8 @@ def clock_energy_pj(text):
 def main():
     parser = argparse.ArgumentParser(description="Write SRAM views whose internal power gives the specification's load.")
     parser.add_argument("out", help="folder for the run-time views")
+    parser.add_argument("--no-internal", action="store_true",
+                        help="zero the internal power instead, for sign-off, which adds the load by power.macro_mw")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
@@ -48,10 +50,10 @@ def main():
         if energy <= 0:
             sys.exit(f"{macro}: no clock energy found in the kit's view")
         kit_mw = energy * CLOCK_GHZ
-        factor = load / kit_mw
+        factor = 0.0 if args.no_internal else load / kit_mw
         with open(os.path.join(args.out, f"{macro}.lib"), "w") as view:
             view.write(scaled_library(text, factor))
-        print(f"{macro}: {kit_mw:.2f} mW in the kit's view, scaled by {factor:.3f} to {load} mW")
+        print(f"{macro}: {kit_mw:.2f} mW in the kit's view, scaled by {factor:.3f} to {load * (factor > 0)} mW")
     return 0
 
 
