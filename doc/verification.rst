@@ -254,6 +254,67 @@ them and no other:
   rises, because a frame start that was crossing may or may not have reached
   the core.
 
+Checks after layout
+===================
+
+Four short scripts cover what the sign-off command does not, and
+``make signoff`` runs them after the command at each level. Each was seen
+to fail on a broken input before it was trusted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Seen to fail on
+   * - ``scripts/scan_flush.py``
+     - Every chain of a level, on the netlist written from the routed
+       database, shifts a pattern of alternating bits, a walking one and a
+       walking zero through exactly its listed number of flops with the
+       expected inversion, one clock domain at a time with the other
+       clocks stopped. At the top the four partitions' chains are shifted
+       through their own top-level scan ports. Verilator, cells from the
+       kit's typical Liberty.
+     - two SI pins swapped, one flop bypassed, a flop on the wrong clock,
+       a wrong chain length in the table, a missing tool
+   * - ``scripts/reset_x.py`` with ``tb/reset_x_tb.sv``
+     - Icarus, four-state. All resets low for 40 ns from time 0, inputs
+       held at defined values, then 400 idle core cycles and a short burst
+       of traffic. Every control output (valids, first and last flags,
+       credits, ready, empty and acknowledge) must be 0 or 1 at every edge
+       of its clock once its reset has risen, and a data bus while its
+       valid is high. At the top the partitions' pins are probed too. The
+       bench first confirms that an unreset register and an unwritten SRAM
+       word start unknown.
+     - a reset register forced unknown after reset, a missing simulator
+   * - ``scripts/check_targets.py``
+     - Partition utilization on the final layout (at least 56%, standard
+       cells, taps and macros over the core, fill and decap left out),
+       channel width between partitions (at most 10 um) and cells in the
+       channels (none), and SLVT share (at most 28% of standard cells,
+       fill, decap and taps left out) at each level and over all levels.
+     - a partition moved, a cell placed in a channel, every RVT cell
+       swapped to SLVT
+   * - ``scripts/flat_timing.py``
+     - Setup and hold across the hierarchy in both modes at SS and FF, one
+       corner a session in OpenSTA, on each level's final netlist and its
+       sign-off SPEF (the partition's read once for each instance). The
+       partition's SRAM derate is applied by the script, because the top's
+       SDC does not load that SRAM's view.
+     - a renamed port, a renamed module, a missing SPEF, unannotated nets,
+       negative slack, a time-out
+
+The reset check releases all resets together. Single-domain resets,
+resets in mid-traffic and at each cycle of a crossing are the bench's
+(``test=resets_mid`` and ``test=reset_min``), which is two-state. Icarus
+takes the false branch of an ``if`` on an unknown, so an unknown can be
+hidden inside the top and show only at a partition pin; only a gate-level
+four-state run would close that gap. The scan flush is two-state and
+zero-delay, so it checks connection, order, polarity and domain; shift
+hold is the sign-off timing's in shift mode. The SDC sets no clock-path
+slew limit, so there is no own clock-slew check; the sign-off command
+holds clock pins to 60 ps at the typical corner.
+
 Not checked
 ===========
 
