@@ -2,12 +2,13 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner in
-the flow's own session with estimated parasitics, ideal clocks and
-typical-only SRAM views, so every figure here is an estimate until
-sign-off. Hold is before any hold repair. Overflow is the global router's
-estimate at placement. No run has reached routing, so there is no DRC
-count yet.
+One row per run that decided something. Up to placement (R1 to R6),
+timing is at the slow corner in the flow's own session with estimated
+parasitics, ideal clocks and typical-only SRAM views, and hold is before
+any hold repair. From R7 on, the flow's figures are read on extracted
+parasitics with the tree built, and the S rows are the sign-off command's
+own figures (worst of both modes and all corners). Paths that touch an SRAM
+rest on its typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +83,52 @@ count yet.
      - not run
      - 1,784 own
      - `r03_top_place`_
+   * - R7
+     - ``btr_port``
+     - routed, 91.0 x 145.5 um die
+     - +6.0
+     - 0
+     - +0.0
+     - 0
+     - 0
+     - 6,411 used
+     - `r04_partition_route`_
+   * - S1
+     - ``btr_port``
+     - sign-off of R7
+     - +6.0
+     - 0
+     - +0.013
+     - 
+     - 0
+     - 5,599
+     - `r04_partition_route`_
+   * - S2
+     - ``btr_port``
+     - sign-off of R7 on the frozen RTL, recorded
+     - +6.0
+     - 0
+     - +0.013
+     - 
+     - 0
+     - 5,599
+     - `r04_partition_route`_
+   * - R8
+     - ``btr_top``
+     - clock tree, stopped in hold repair
+     - 
+     - 
+     - -19.9
+     - 
+     - 
+     - 
+     - `r05_top_route`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
 .. _r03_top_place: r03_top_place.rst
+.. _r04_partition_route: r04_partition_route.rst
+.. _r05_top_route: r05_top_route.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at

@@ -83,7 +83,58 @@ scan_en free::
      - not run
      - 0
 
-Sign-off on this layout is recorded in the run table as S1.
+Sign-off
+========
+
+S1 ran ``signoff run signoff/btr_port.toml`` on this layout. It failed
+four checks::
+
+    FAIL  crossings    fail unlisted/func: 237 crossings with no [[crossing]] entry
+    FAIL  clocks       fail slew/func/TT: 65.044 ps (at most 60), u_interp/extended[36]_reg/CLK; 4 of 3620 pins over
+    FAIL  gatesim      0 of 24 items passed
+    ERROR record       runs/signoff.csv has no row for btr_port
+
+The crossings were the ring node's request and acknowledge
+synchronizers, the two reset synchronizers of each domain and the held
+access and read words; they now stand under ``[[crossing]]`` with their
+schemes. The gate-level runs failed from two of the three random starts
+with ``gearbox: word arrived while the last word of a burst was still
+going out`` at 10 ns, before the reset had passed its synchronizers: the
+bench's assertions judged registers that had not yet been reset. Each
+assertion now waits for the first reset (the RTL change of the freeze).
+
+S2 ran the same command with ``--record`` on the same layout and the
+frozen RTL. Every check passed but ``clocks``::
+
+    SIGNOFF OPEN btr_port (not signed off): 27 passed; open: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (S2)
+     - Value
+   * - Setup slack, SS, func
+     - +5.97 ps
+   * - Hold slack, FF
+     - +0.013 ps
+   * - Clock latency, mean
+     - 246 ps
+   * - Port-register skew
+     - 21.6 ps
+   * - Static IR drop
+     - 4.67 mV (0.67%), VDD; 4.19 mV, VSS
+   * - Power at TT, steady window
+     - 31.9 mW (7.9 mW in the SRAMs)
+   * - Placed cells
+     - 44,295
+
+The gate-level runs passed 24 of 24, the crossings 7 of 7. The clock-pin
+slew miss is on leaf nets of the register tree, and the IR maps of both
+rails (``images/btr_port_ir_vdd.png``, ``images/btr_port_ir_vss.png``,
+drawn by ``scripts/ir_map.py`` from sign-off's pin voltages, blue at no
+drop to red at the worst) show the worst drop in the band below the north
+edge. The hold margin at FF is only 0.013 ps, so flat timing, which read
+4 to 6 ps worse than a block alone elsewhere, is the next thing to read.
 
 Outline at 56%
 ==============

@@ -1,0 +1,32 @@
+================================
+R8 and R9: top clock tree and routing
+================================
+
+The top was placed again (R6's flow) on the routed partition's views from
+R7: its LEF, which now blocks M1 to M6 over the partitions, and one
+Liberty view for each corner, each written in a session with only that
+corner loaded. Placement read WNS +49.7 ps and hold -18.9 ps before any
+hold repair, with no overflow.
+
+R8: hold repair ran out of buffers
+==================================
+
+The top's tree was built like the partition's: the five SRAM clock pins
+taken off before the tree and hung on the nearest register leaf after it,
+and the partitions' clock pins left on the tree as macro sinks, balanced
+by the insertion delay that their views give. Hold repair then stopped::
+
+    [INFO RSZ-0046] Found 1322 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -101.353 | -54149.277 | u_dispatcher/g_port[0].position[3]_reg/SI
+        final |       0 |    4841 |            0 |    +0.6% | -19.861 | -2871.876 | u_reports/u_sram/u_macro/wd_in[11]
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Most of the misses are scan paths between neighbouring flops of one
+chain, which the flow times with ``scan_en`` free, and the writes into the
+report SRAM. The top's 1,138 ungated registers span the whole 400 um band,
+and its gated branches and the partitions' pins are balanced against each
+other only coarsely, so neighbouring flops can sit on branches 100 ps
+apart. The repair's buffer cap (30% of the instances) was raised to 60%
+for R9, which keeps the tree as it is. A tree whose leaves follow the scan
+order, or chains stitched by clock branch as well as by location, would
+need far fewer buffers, and is left for the next pass.

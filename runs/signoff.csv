@@ -1,0 +1,22 @@
+name,figure,value
+btr_port,bench_cycles,8082
+btr_port,bench_steady_end_ns,3676.07
+btr_port,bench_steady_start_ns,772.149
+btr_port,bench_symbols_per_cycle,11.7093
+btr_port,bench_symbols_per_cycle_port0,11.7095
+btr_port,bench_symbols_per_cycle_port1,11.7093
+btr_port,bench_symbols_per_cycle_port2,11.7098
+btr_port,bench_symbols_per_cycle_port3,11.7096
+btr_port,cell_area_um2,5599.16
+btr_port,core_area_um2,12735.6
+btr_port,die_area_um2,13244.4
+btr_port,excepted_endpoints,340
+btr_port,exceptions,14
+btr_port,hold_slack_ns,1.3e-05
+btr_port,max_delays_ns,10.941
+btr_port,period_ns,0.941
+btr_port,power_mw,31.911
+btr_port,setup_slack_ns,0.005965
+btr_port,synth_cells,38464
+btr_port,timed_endpoints,15308
+btr_port,wire_length_um,140805

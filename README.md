@@ -13,33 +13,49 @@ The block is built in ASAP7 at 1.0625 GHz as one hardened partition,
 all. The RTL is SystemVerilog and the flow is our own Yosys and OpenROAD Tcl
 driven by make.
 
-![btr_top after placement](runs/images/btr_top_place.png)
+![btr_port routed](runs/images/btr_port_route.png)
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-top-level testbench are complete and pass, and both levels are placed at
-full size at 941 ps. No level has a clock tree, routing or GDS yet. The
-flow figures come from the runs in `runs/` on the RTL of commit `ae3364b`
-and are estimates (flow session, ideal clocks, typical-only SRAM views).
-The bench figures come from `make ci` on the commit that adds this text.
+The design is not signed off. The RTL is frozen at commit `324f925`
+(see below). The partition is routed to GDS and its sign-off run (S2 in
+`runs/`) fails only on clock-pin slew at 4 of 3,620 pins; every miss
+stands in `signoff/pending`. The top is carried through the clock tree and
+routing on the routed partition's views; its figures follow in `runs/`
+once its run ends. The partition's figures come from runs R7 and S2 on
+the RTL of commit `ae3364b`, whose synthesis the layout was built from;
+commit `324f925` changes only simulation code (see RTL freeze). Paths that
+touch an SRAM rest on the kit's typical-only SRAM views, so those timing
+and power figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | bench `test=workload` |
-| Core clock, slow corner, partition | 941 ps, WNS 0 | WNS -3.4 ps at placement | R5 |
-| Core clock, slow corner, top | 941 ps, WNS 0 | WNS +53.5 ps at placement | R6 |
-| Partition size | planned 26,000 cells | 36,398 logic cells (`SAMPLE_BITS` 7) | R3 |
-| Top own size | planned 16,000 cells | 10,848 logic cells | R3 |
-| Partition outline | 1.6:1 | 91.0 x 145.5 um die | R5 |
-| Partition utilization | 56% on the final routed partition | 47.8% at placement | R5 |
+| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S2, bench `test=workload` |
+| Core clock, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +6.0 ps (SS), hold +0.013 ps (FF) | S2 |
+| Core clock, top | 941 ps, no miss | open, top run in progress | R8 |
+| Flat timing across the levels | no miss | not run, top not routed | |
+| Partition utilization | 56% on the final routed partition | 50.3% (6,411 of 12,736 um2) | R7 |
+| Partition outline at 56% | 1.6:1 | 86.40 x 137.97 um die from R7's area (built: 91.0 x 145.5 um) | R7 |
 | Channels between partitions | at most 10 um | 9.8 um | R6 |
-| SLVT share | at most 28% of cells | 4.2% partition, 0% top | R5, R6 |
-| Static IR drop, partition | at most 0.8% | 0.59% (flow estimate) | R5 |
-| Static IR drop, top | at most 1.6% | 0.64% (flow estimate, partitions' current left out) | R6 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 at both levels | `make ci` |
-| Setup and hold, both modes, SS and FF | no violation | not run (no clock tree) | |
-| DRC, LVS, antennas, sign-off IR | clean, 21 mV | not run | |
+| SLVT share | at most 28% of cells | 7.8% partition | R7 |
+| Static IR drop, partition | at most 0.8% | 0.67% (4.7 mV) | S2 |
+| Static IR drop, top | at most 1.6% | open | |
+| Clock-pin slew | at most 60 ps at TT | 65.0 ps at 4 of 3,620 pins | S2 |
+| Power, partition | | 31.9 mW at TT, steady window | S2 |
+| Coverage | 90% of lines and branches | 97.5% and 94.9% (partition), 98.2% and 96.5% (top) | S2, `make ci` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | S2, `make ci` |
+| DRC, LVS, antennas, partition | no class beyond a stock block's | pass (the kit has no antenna rules) | S2 |
+| Scan flush, partition | every chain | 12 of 12 chains on the routed netlist | `make signoff` |
+| Four-state reset, both levels | no control output unknown | none, partition and top | `make signoff` |
+
+## RTL freeze
+
+The RTL is frozen at commit `324f925`. The only RTL change of the first
+full pass came from the gate-level runs of sign-off, which start from
+random register values: the bench's assertions in `burst_ctrl`,
+`dispatcher`, `gearbox` and `report_buffer` fired before the first reset
+had reached the registers. Each check now waits for the first reset. The
+change sits under `ifndef SYNTHESIS`, so synthesis ignores it.
 
 ## Use
 
@@ -50,8 +66,10 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, `signoff run --early` at both levels, and the partition flow through global placement with its floorplan check |
-| `make port`, `make top` | synthesis, scan, floorplan, power grid and placement of a level, with reports |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `signoff run --early` at both levels, and the partition flow through global placement with its floorplan check |
+| `make port`, `make top` | a level from synthesis through scan, floorplan, power grid, placement, clock tree, routing and fill to GDS, with its views |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC of both levels, in `build/handoff` |
+| `make signoff` | both levels to GDS, then `signoff run` at each level and the checks of our own (scan flush, four-state reset, layout targets, flat timing); fails if any fails |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases` from the reference model |
 
 `build/` holds every result and is not committed.
@@ -75,12 +93,11 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- no clock tree, routing, GDS or full sign-off run at either level, so
-  flat timing, clock slew, the scan flush and the four-state reset run
-  have not been run either
-- the partition misses setup by 3.4 ps at placement, and its utilization
-  must still reach 56% on the routed layout
-- top cells sit in two of the channels between partitions
+- clock-pin slew of 65 ps against 60 at 4 partition clock pins
+- partition utilization 50.3% against 56%; the outline for 56% is
+  86.40 x 137.97 um and the partition must be rebuilt on it
+- the top's routing, its sign-off run and flat timing across the levels
 - A-A forwarding needs a guard of 12 cycles, so at the minimum guard the
   second of two bursts of one ONU starts from the table as it was (see the
   specification, ONU table)
+- the Makefile rebuilds by file dates, not content
