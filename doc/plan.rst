@@ -1069,3 +1069,21 @@ its chain's clock. In the partition the ``clk_ring`` chain has the highest
 index and every other chain is on ``clk_core``. At the top the top's own
 chains come first, with the ``clk_mac`` and ``clk_ring`` chains on the two
 highest of them, and each partition's chains follow in port order.
+
+Clock trees
+-----------
+
+Each clock gets its own tree of LVT BUFx12, BUFx8 and BUFx4, built on
+the placed design with clock wires estimated on M5. The tree builder would
+put every SRAM on a macro tree of its own, clocked well ahead of the
+registers around it, so the flow takes the SRAMs' clock pins off their
+nets before the tree is built and joins each to the nearest leaf of the
+register tree afterwards. At the top the partitions' clock pins stay on
+the tree as macro sinks, and the builder balances them by the insertion
+delay that the partition's routed views give. The partition's tree is
+built first, and its views are written from the routed partition one
+corner a session, so the top reads the latency each corner really has.
+
+Hold is repaired after the tree with both corners loaded and ``scan_en``
+free, 6 ps beyond the SDC in the partition for the gap between a block
+alone and flat timing, and 4 ps at the top.
