@@ -77,6 +77,12 @@ $(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/detail_route.tcl
 	$(call run_openroad,$*,flow/detail_route.tcl)
 
+# The top's last hold misses after routing are repaired by an ECO on the routed database.
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/eco.tcl
+	$(call run_openroad,btr_top,flow/eco.tcl)
+$(TOP)/final.odb: $(TOP)/9_eco.odb flow/final.tcl
+	$(call run_openroad,btr_top,flow/final.tcl,ECO=1)
+
 # The database, DEF and netlist are written before extraction; the SPEF and reports follow.
 $(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/final.tcl
 	$(call run_openroad,$*,flow/final.tcl)

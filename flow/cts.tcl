@@ -128,10 +128,11 @@ detailed_placement -max_displacement $place_displacement
 estimate_parasitics -placement
 
 # REPAIR
-# Hold is repaired with a margin for the difference between the block alone and flat timing.
+# Hold is repaired with a margin for the difference between the block alone and flat timing. The top's
+# scan paths between distant branches of its tree need more buffers than the stock cap of 20%.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 global_connect
 detailed_placement -max_displacement $place_displacement
 optimize_mirroring

@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_design 8_route
+# A level with a hold ECO finishes from the ECO's database.
+set routed 8_route
+if {[info exists ::env(ECO)] && $::env(ECO) eq "1"} {
+  set routed 9_eco
+}
+load_design $routed
 set reports $out/reports
 file mkdir $reports
 

@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_design 8_route
+set reports $out/reports
+file mkdir $reports
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# FLOW MODE
+unset_case_analysis [get_ports scan_en]
+set_max_delay 5000 -from [get_ports scan_en]
+
+# PARASITICS
+# The routed wires are extracted, so the repair sees the hold that routing left.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  set spef $out/eco_$corner.spef
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+report_worst_slack -min
+
+# SLEW AND HOLD REPAIR
+# Only new and resized buffers and their nets are placed and routed; every other cell stays where it is.
+set block [ord::get_db_block]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_connect
+
+# ROUTING
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+report_design_area
+save_stage 9_eco
+check_stage 9_eco {
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+}
