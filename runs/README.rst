@@ -134,3 +134,14 @@ The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
 the top and 16 of 16 at the partition, ``bench_symbols_per_cycle`` 11.709,
 mutants 27 of 30 and 17 of 20 at both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6694fb0``. Runs R7 to R9 and S1 to S3 were
+built from the synthesis of commit ``ae3364b``; the two changes since then
+(the bench's assertions wait for the first reset, and three dispatch
+register arrays of the top are packed) change no logic, and sign-off
+proves the final netlists against the frozen RTL. The routed partition's
+area is 6,411 um2 (R7), and 56% utilization gives a die of
+86.40 x 137.97 um (core 84.24 x 135.81 um, 11,440.6 um2).

@@ -17,14 +17,14 @@ driven by make.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `324f925`
+The design is not signed off. The RTL is frozen at commit `6694fb0`
 (see below). The partition is routed to GDS and its sign-off run (S2 in
 `runs/`) fails only on clock-pin slew at 4 of 3,620 pins; every miss
 stands in `signoff/pending`. The top is carried through the clock tree and
 routing on the routed partition's views; its figures follow in `runs/`
 once its run ends. The partition's figures come from runs R7 and S2 on
-the RTL of commit `ae3364b`, whose synthesis the layout was built from;
-commit `324f925` changes only simulation code (see RTL freeze). Paths that
+the RTL of commit `ae3364b`, whose synthesis the layouts were built from;
+the freeze changes no logic (see RTL freeze). Paths that
 touch an SRAM rest on the kit's typical-only SRAM views, so those timing
 and power figures are estimates.
 
@@ -50,12 +50,26 @@ and power figures are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit `324f925`. The only RTL change of the first
-full pass came from the gate-level runs of sign-off, which start from
-random register values: the bench's assertions in `burst_ctrl`,
-`dispatcher`, `gearbox` and `report_buffer` fired before the first reset
-had reached the registers. Each check now waits for the first reset. The
-change sits under `ifndef SYNTHESIS`, so synthesis ignores it.
+The RTL is frozen at commit `6694fb0`. The first full pass called for two
+RTL changes, both from sign-off, and neither changes the logic:
+
+- The gate-level runs start from random register values, and the bench's
+  assertions in `burst_ctrl`, `dispatcher`, `gearbox` and `report_buffer`
+  fired before the first reset had reached the registers (24 of 24 runs
+  failed, S1). Each check now waits for the first reset, under
+  `ifndef SYNTHESIS`.
+- Sign-off's RTL reader inferred a memory with a write clock per port
+  from three unpacked dispatch register arrays of `btr_top` and could not
+  map it (`rtl` stopped with an error). They are packed arrays now.
+
+The routed layouts of both levels were built from the synthesis of
+commit `ae3364b`. The synthesized netlists of the frozen RTL differ only in
+cell numbering and mapping, and sign-off proves the final netlists
+against the frozen RTL (`equiv`, `rtl`).
+
+The partition's routed area is 6,411 um2 (run R7), so 56% utilization
+gives a core of 84.24 x 135.81 um (11,440.6 um2) and a die of
+86.40 x 137.97 um (11,921 um2), against the 91.0 x 145.5 um die built.
 
 ## Use
 
