@@ -304,6 +304,11 @@ to fail on a broken input before it was trusted.
      - a renamed port, a renamed module, a missing SPEF, unannotated nets,
        negative slack, a time-out
 
+On the first full pass the flat timing ran but is not valid: 175,155
+drivers stayed unannotated, because the SPEF names of the flat layouts,
+which hold slashes, did not match the netlist's escaped names, and the
+script fails on that, as it must.
+
 The reset check releases all resets together. Single-domain resets,
 resets in mid-traffic and at each cycle of a crossing are the bench's
 (``test=resets_mid`` and ``test=reset_min``), which is two-state. Icarus

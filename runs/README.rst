@@ -113,6 +113,16 @@ rest on its typical-only view and are estimates.
      - 0
      - 5,599
      - `r04_partition_route`_
+   * - S3
+     - ``btr_port``
+     - sign-off of R7 after the top's RTL change, recorded
+     - +6.0
+     - 0
+     - +0.013
+     - 
+     - 0
+     - 5,599
+     - `r04_partition_route`_
    * - R8
      - ``btr_top``
      - clock tree, stopped in hold repair
@@ -121,6 +131,36 @@ rest on its typical-only view and are estimates.
      - -19.9
      - 
      - 
+     - 
+     - `r05_top_route`_
+   * - R9
+     - ``btr_top``
+     - routed
+     - +52.8
+     - 0
+     - -8.3
+     - 0
+     - 0
+     - 
+     - `r05_top_route`_
+   * - R10
+     - ``btr_top``
+     - hold and slew ECO on R9
+     - +20.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 56,524 core used
+     - `r05_top_route`_
+   * - S4
+     - ``btr_top``
+     - sign-off of R10, recorded
+     - met
+     - 0
+     - met
+     - 
+     - see record
      - 
      - `r05_top_route`_
 

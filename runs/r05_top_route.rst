@@ -61,3 +61,82 @@ against the mean clock arrival, and 3,372 more hold buffers closed it::
 
 The top now carries 8,842 hold buffers against about 13,000 cells of
 logic. The spread of its tree is the first thing to fix in the next pass.
+
+Detailed routing converged to 0 violations, and extraction in the finish
+stage read WNS +52.8 ps and hold -8.3 ps (TNS -48.7 ps) in the flow's
+session, where ``scan_en`` is free. Sign-off on that layout (S3) found the
+same hold miss, 10 of 5,832 endpoints at FF, and 18 data pins over the
+0.32 ns slew limit at SS behind long-wire buffers (``wire2635/A`` at
+0.446 ns), besides the misses that an ECO can't mend (below).
+
+R10: hold and slew ECO on the routed top
+========================================
+
+``flow/eco.tcl`` repairs slew and hold on the routed database: it locks
+every placed cell, runs ``repair_design`` and ``repair_timing -hold``
+inside an incremental global route, legalizes only the new cells and
+routes the changed nets.
+
+The first attempt extracted the parasitics in the ECO session and then
+routed::
+
+    Completing 20% with 202880 violations.
+    Completing 90% with 516721 violations.
+
+Extraction drops the router's patches, so the detailed router found every
+patched place in violation. It was stopped; the ECO now reads the SPEF that
+the finish stage wrote for the same routing. The second attempt::
+
+    [INFO RSZ-0034] Found 17 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 8 nets.
+    [INFO RSZ-0046] Found 78 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 83 hold buffers.
+    [INFO DRT-0199]   Number of violations = 0.
+    worst slack max 20.28
+    worst slack min 1.75
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow session, extracted)
+     - R9 routed
+     - R10 after the ECO
+   * - WNS, slow
+     - +52.8 ps
+     - +20.3 ps
+   * - Hold
+     - -8.3 ps
+     - +1.8 ps
+   * - DRC markers
+     - 0
+     - 0
+   * - Design area, top core
+     - 
+     - 56,524 um2 (70%)
+
+The ECO stage runs by ``make`` between detailed routing and the finish
+stage of the top (``9_eco.odb``).
+
+Misses the ECO can't mend
+=========================
+
+S3 also found the port-register skew at every corner (70 to 79 ps against
+47 ps, 179 of 944 port registers at SS, ``adc_word`` registers the worst),
+which follows from the tree's spread above, one clock pin at 65.1 ps
+against 60 ps (``u_mac_reset/stage1_reg/CLK``) and the top's static drop::
+
+    fail drop/VDD: 3.4873 % (at most 1.6), 24.4 mV at u_port1 (154.314, 82.823)
+    fail drop/VSS: 2.5749 % (at most 1.6), 18 mV at u_port1 (151.479, 82.62)
+
+The drop is worst at the partitions' supply pins, where each partition's
+current leaves the top's grid (``images/btr_top_ir_vdd.png``,
+``images/btr_top_ir_vss.png``, blue at no drop to red at the worst, the
+partitions' own pins the red points). Fed only at the bump sites, the
+current of four partitions crosses the M7 to M9 straps and the vias down
+to their M6 pins, so the grid over the partitions needs more M7 and M8
+straps and more vias to the partition pins.
+
+The routed picture (``images/btr_top_route.png``) shows a grey area in two
+of the channels. ``scripts/check_targets.py`` finds no instance in any
+channel and channels of 9.792 um, so these are drawn objects other than
+cells; what they are was not read.

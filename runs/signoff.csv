@@ -17,6 +17,6 @@ btr_port,max_delays_ns,10.941
 btr_port,period_ns,0.941
 btr_port,power_mw,31.911
 btr_port,setup_slack_ns,0.005965
-btr_port,synth_cells,38464
+btr_port,synth_cells,38514
 btr_port,timed_endpoints,15308
 btr_port,wire_length_um,140805

@@ -13,40 +13,45 @@ The block is built in ASAP7 at 1.0625 GHz as one hardened partition,
 all. The RTL is SystemVerilog and the flow is our own Yosys and OpenROAD Tcl
 driven by make.
 
-![btr_port routed](runs/images/btr_port_route.png)
+![btr_top routed](runs/images/btr_top_route.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `6694fb0`
-(see below). The partition is routed to GDS and its sign-off run (S2 in
-`runs/`) fails only on clock-pin slew at 4 of 3,620 pins; every miss
-stands in `signoff/pending`. The top is carried through the clock tree and
-routing on the routed partition's views; its figures follow in `runs/`
-once its run ends. The partition's figures come from runs R7 and S2 on
-the RTL of commit `ae3364b`, whose synthesis the layouts were built from;
-the freeze changes no logic (see RTL freeze). Paths that
-touch an SRAM rest on the kit's typical-only SRAM views, so those timing
-and power figures are estimates.
+The design is not signed off. Both levels are routed to GDS, with a hold
+and slew ECO on the top, and `signoff run` has run in full at both levels
+(S3 partition, S4 top in `runs/`). The partition is open only on
+clock-pin slew at 4 of 3,620 pins. The top meets setup and hold at every
+corner in both modes on the partition's views, and misses port-register
+skew, the static IR drop, data-pin slew on 9 pins and clock-pin slew on
+one pin. Flat timing ran but is not valid (unannotated nets). Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+`6694fb0` (see below); the layouts were built from the synthesis of commit
+`ae3364b`, and the freeze changes no logic. Paths that touch an SRAM rest
+on the kit's typical-only SRAM views, so those timing and power figures
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S2, bench `test=workload` |
-| Core clock, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +6.0 ps (SS), hold +0.013 ps (FF) | S2 |
-| Core clock, top | 941 ps, no miss | open, top run in progress | R8 |
-| Flat timing across the levels | no miss | not run, top not routed | |
+| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S3, S4 bench `test=workload` |
+| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +6.0 ps (SS), hold +0.013 ps (FF) | S3 |
+| Timing, top on the partition's views | 941 ps, no miss | met, 36 of 36 items (worst figures in S4) | S4 |
+| Flat timing across the levels | no miss | not valid: 175,155 drivers unannotated | own, S3 and S4 outputs |
+| Port-register skew, top | 5% of the period (47 ps) | 70 to 79 ps, 179 of 944 registers over | S4 |
+| Clock-pin slew | at most 60 ps at TT | 65.0 ps at 4 partition pins, 65.0 ps at 1 top pin | S3, S4 |
+| Data-pin slew, top | Liberty's 0.32 ns | 0.587 ns at 9 pins (SS) | S4 |
 | Partition utilization | 56% on the final routed partition | 50.3% (6,411 of 12,736 um2) | R7 |
 | Partition outline at 56% | 1.6:1 | 86.40 x 137.97 um die from R7's area (built: 91.0 x 145.5 um) | R7 |
-| Channels between partitions | at most 10 um | 9.8 um | R6 |
-| SLVT share | at most 28% of cells | 7.8% partition | R7 |
-| Static IR drop, partition | at most 0.8% | 0.67% (4.7 mV) | S2 |
-| Static IR drop, top | at most 1.6% | open | |
-| Clock-pin slew | at most 60 ps at TT | 65.0 ps at 4 of 3,620 pins | S2 |
-| Power, partition | | 31.9 mW at TT, steady window | S2 |
-| Coverage | 90% of lines and branches | 97.5% and 94.9% (partition), 98.2% and 96.5% (top) | S2, `make ci` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | S2, `make ci` |
-| DRC, LVS, antennas, partition | no class beyond a stock block's | pass (the kit has no antenna rules) | S2 |
-| Scan flush, partition | every chain | 12 of 12 chains on the routed netlist | `make signoff` |
-| Four-state reset, both levels | no control output unknown | none, partition and top | `make signoff` |
+| Channels between partitions | at most 10 um | 9.792 um, no cell in them | R10, own |
+| SLVT share | at most 28% of cells | 7.8% partition, 0.3% top, 7.0% all levels | R7, R10, own |
+| Static IR drop, partition | at most 0.8% | 0.67% (4.7 mV) | S3 |
+| Static IR drop, top, from the bumps | at most 1.6% | 3.49% (24.4 mV) VDD, 2.57% (18 mV) VSS | S4 |
+| Power at TT | | 31.9 mW a partition | S3 |
+| Coverage | 90% of lines and branches | 97.5% and 94.9% (partition), 98.2% and 96.5% (top) | S3, S4, `make ci` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | S3, S4, `make ci` |
+| Crossings, gate-level runs, equivalence | pass | pass at both levels | S3, S4 |
+| DRC, LVS, antennas | no class beyond a stock block's | partition pass; top LVS pass, DRC see S4 (the kit has no antenna rules) | S3, S4 |
+| Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) on the routed netlists | own |
+| Four-state reset | no control output unknown | none at either level | own |
 
 ## RTL freeze
 
@@ -107,10 +112,16 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- clock-pin slew of 65 ps against 60 at 4 partition clock pins
-- partition utilization 50.3% against 56%; the outline for 56% is
-  86.40 x 137.97 um and the partition must be rebuilt on it
-- the top's routing, its sign-off run and flat timing across the levels
+- the top's clock tree spreads its registers over 350 ps, so port-register
+  skew misses at every corner and hold took 8,900 buffers
+- the top's static drop from the bumps is above 1.6%, worst at the
+  partitions' supply pins; the grid over the partitions needs more straps
+  and vias
+- clock-pin slew at 4 partition pins and 1 top pin, and data-pin slew at 9
+  top pins
+- partition utilization 50.3% against 56%; the partition must be rebuilt
+  on the 86.40 x 137.97 um outline
+- flat timing is not valid until the SPEF names match the netlists
 - A-A forwarding needs a guard of 12 cycles, so at the minimum guard the
   second of two bursts of one ONU starts from the table as it was (see the
   specification, ONU table)
