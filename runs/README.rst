@@ -156,12 +156,12 @@ rest on its typical-only view and are estimates.
    * - S4
      - ``btr_top``
      - sign-off of R10, recorded
-     - met
+     - +19.4
      - 0
-     - met
+     - +1.7
      - 
-     - see record
-     - 
+     - 0
+     - 2,552 own
      - `r05_top_route`_
 
 .. _r01_synthesis: r01_synthesis.rst

@@ -140,3 +140,34 @@ The routed picture (``images/btr_top_route.png``) shows a grey area in two
 of the channels. ``scripts/check_targets.py`` finds no instance in any
 channel and channels of 9.792 um, so these are drawn objects other than
 cells; what they are was not read.
+
+S4: sign-off of the top after the ECO
+=====================================
+
+``signoff run signoff/btr_top.toml --record`` on R10, with the crossing
+entries of the top in place::
+
+    PASS  slack        36 of 36 items passed
+    FAIL  electrical   fail slew/func/SS: 9 pins over; worst wire2635/A 0.5872 ns (at most 0.32)
+    FAIL  clocks       fail port_skew/func/SS/clk_core: 0.070497 ns (at most 0.04705), 179 of 944 port registers over
+    FAIL  ir           fail drop/VDD: 3.4873 % (at most 1.6), 24.4 mV at u_port1
+    PASS  drc          3 of 3 items passed, 2290 s
+    OPEN  levels       btr_port: build/signoff/btr_port/report.json says OPEN
+    SIGNOFF FAIL btr_top (not signed off): 26 passed; failed: ir, clocks, electrical; open: levels
+
+The run read ``signoff/pending`` before the top's rows were added, so it
+reports FAIL where the listed misses now give OPEN. The ECO cleared the
+hold misses (setup +19.4 ps at SS, hold +1.7 ps at FF, on the partition's
+views) and halved the slew misses, but the long-wire buffer ``wire2635``
+got worse (0.587 ns) after its net was rerouted. Power at TT in the steady
+window is 145.9 mW for the top and its four partitions. Crossings,
+gate-level runs, equivalence, LVS, DRC (sampled windows) and routing pass.
+
+Flat timing across the levels was then run on the sign-off netlists and
+SPEF of S3 and S4 (``scripts/flat_timing.py``, about 3 minutes a session).
+It fails as not valid: 175,155 drivers stay unannotated, because the SPEF
+names of the flat layouts, which hold slashes, did not match the netlist's
+escaped names, also after the slashes in a copy of the SPEF were escaped.
+With those nets unannotated it read setup met at both corners, hold
+-29.5 ps at FF into the report SRAM's write data and -9.8 ps at SS from
+``scan_in[5]``; these figures are not sign-off figures.

@@ -34,7 +34,7 @@ are estimates.
 |---|---|---|---|
 | Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S3, S4 bench `test=workload` |
 | Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +6.0 ps (SS), hold +0.013 ps (FF) | S3 |
-| Timing, top on the partition's views | 941 ps, no miss | met, 36 of 36 items (worst figures in S4) | S4 |
+| Timing, top on the partition's views | 941 ps, no miss | setup +19.4 ps (SS), hold +1.7 ps (FF), 36 of 36 items | S4 |
 | Flat timing across the levels | no miss | not valid: 175,155 drivers unannotated | own, S3 and S4 outputs |
 | Port-register skew, top | 5% of the period (47 ps) | 70 to 79 ps, 179 of 944 registers over | S4 |
 | Clock-pin slew | at most 60 ps at TT | 65.0 ps at 4 partition pins, 65.0 ps at 1 top pin | S3, S4 |
@@ -45,11 +45,11 @@ are estimates.
 | SLVT share | at most 28% of cells | 7.8% partition, 0.3% top, 7.0% all levels | R7, R10, own |
 | Static IR drop, partition | at most 0.8% | 0.67% (4.7 mV) | S3 |
 | Static IR drop, top, from the bumps | at most 1.6% | 3.49% (24.4 mV) VDD, 2.57% (18 mV) VSS | S4 |
-| Power at TT | | 31.9 mW a partition | S3 |
+| Power at TT, steady window | | 31.9 mW a partition, 145.9 mW the top with its four partitions | S3, S4 |
 | Coverage | 90% of lines and branches | 97.5% and 94.9% (partition), 98.2% and 96.5% (top) | S3, S4, `make ci` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | S3, S4, `make ci` |
 | Crossings, gate-level runs, equivalence | pass | pass at both levels | S3, S4 |
-| DRC, LVS, antennas | no class beyond a stock block's | partition pass; top LVS pass, DRC see S4 (the kit has no antenna rules) | S3, S4 |
+| DRC, LVS, antennas | no class beyond a stock block's | pass at both levels (the kit has no antenna rules) | S3, S4 |
 | Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) on the routed netlists | own |
 | Four-state reset | no control output unknown | none at either level | own |
 
