@@ -78,7 +78,9 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/detail_route.tcl
 	$(call run_openroad,$*,flow/detail_route.tcl)
 
 # The top's last hold misses after routing are repaired by an ECO on the routed database.
-$(TOP)/9_eco.odb: $(TOP)/8_route.odb flow/eco.tcl
+$(TOP)/8_extract.spef: $(TOP)/8_route.odb flow/extract.tcl
+	$(call run_openroad,btr_top,flow/extract.tcl)
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb $(TOP)/8_extract.spef flow/eco.tcl
 	$(call run_openroad,btr_top,flow/eco.tcl)
 $(TOP)/final.odb: $(TOP)/9_eco.odb flow/final.tcl
 	$(call run_openroad,btr_top,flow/final.tcl,ECO=1)

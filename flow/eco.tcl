@@ -10,13 +10,10 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 5000 -from [get_ports scan_en]
 
 # PARASITICS
-# The routed wires are extracted, so the repair sees the hold that routing left.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The repair reads the routed layout's SPEF, extracted in a session of its own. Extracting here would drop the
+# router's patches, and the detailed route below would then find every patched place in violation.
 foreach corner $corners {
-  set spef $out/eco_$corner.spef
-  write_spef $spef
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $out/8_extract.spef
 }
 report_worst_slack -min
 

@@ -115,7 +115,11 @@ the finish stage wrote for the same routing. The second attempt::
      - 56,524 um2 (70%)
 
 The ECO stage runs by ``make`` between detailed routing and the finish
-stage of the top (``9_eco.odb``).
+stage of the top (``9_eco.odb``). R10 read the SPEF that the finish stage
+had written for R9's routing; ``make`` now extracts the same routing in a
+session of its own (``flow/extract.tcl``, ``8_extract.spef``). That stage
+was run once on R9's database (35 s, 23,521 nets), but the ECO has not
+been run again through it.
 
 Misses the ECO can't mend
 =========================
