@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 came with a failing case. The plan was fixed as listed, and each row names
 the bench run or flow run that covers it. A second reading of the plan
-found the cases R2-1 to R2-5, which are handled in the same way.
+found the cases R2-1 to R2-5, which are handled in the same way. R3-1
+closes the A-A limit that DR-7 left open.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +74,10 @@ found the cases R2-1 to R2-5, which are handled in the same way.
        before the first burst's write and starts from stale values.
      - medium
      - Each locked burst-end write is forwarded into every waiting start
-       value of the same ONU (at most two). A-A needs a guard of at least
-       12 cycles, because the end values come after the next burst's start
-       values are taken. Below that the second burst starts from the table
-       as it was. This limit is open.
-     - bench run ``test=returning`` (A-A and A-B-A at minimum guard)
+       value of the same ONU (at most two). A-A below a guard of 12 cycles
+       is R3-1.
+     - bench run ``test=returning`` (A-B-A at minimum guard, A-A at 12
+       and 40 cycles)
    * - DR-8
      - The first outline gives 61 to 73% once scan, hold buffers and
        routing growth are added.
@@ -143,6 +143,18 @@ found the cases R2-1 to R2-5, which are handled in the same way.
      - Every request is answered. An empty buffer or a dropped request is
        acknowledged with ``mac_rpt_empty`` set.
      - bench runs ``test=resets_mid`` and ``test=rpt_full``
+   * - R3-1
+     - A-A at a guard under 12 cycles, the peak workload's case, starts
+       from the table as it was before the first burst ended, because its
+       start values are taken before the first burst's end values come.
+     - high
+     - The return takes the loop's live phase and frequency, formed as the
+       end values, when the running burst has its ONU-ID and passed
+       ``LOCK_LINE``. The ONU-IDs are compared at the start and the take
+       reads a registered flag. The loop latency is unchanged.
+     - bench run ``test=returning`` (A-A at guards of 4, 8, 11 and 12, weak
+       and strong returns, a silent and a slipping running burst); model
+       tests; unit benches of burst control and of the loop
 
 One finding was not taken up. The reviewers asked for the planned cell
 counts of 26,000 and 16,000 as the limits' ``cells``. The specification's

@@ -451,14 +451,18 @@ Requests that meet
        that has started but not reached the interpolator, and win over a
        table read that returns in the same cycle
    * - A-A, an ONU returns in the next burst of the same port
-     - the next burst starts from the first burst's end values when they
-       come at least one cycle before its start values are taken (30
-       cycles after its first word reaches the partition's input
-       register), otherwise from the table as it was
+     - at a guard of 12 cycles or more the next burst starts from the
+       first burst's end values if that burst locked. At a guard of 4 to
+       11 cycles it starts from the first burst's live phase and frequency
+       two words before its own first word, if the first burst's line
+       reached ``LOCK_LINE``, and otherwise from the table or forwarded
+       value
    * - A-B-A, an ONU returns after one other burst
-     - as A-A, and at most two start values are forwarded
+     - the return starts from the first burst's end values if that burst
+       locked, and at most two start values are forwarded
    * - Burst end of an unlocked burst
-     - nothing is written or forwarded and the table keeps the old entry
+     - nothing is written or forwarded and the table keeps the old entry.
+       Live values already handed to an A-A return stay in use
    * - Dispatch in the same cycle as ``disp_frame`` at the port
      - the burst belongs to the frame that is ending
    * - Dispatch after ``disp_frame`` and before the counter restarts

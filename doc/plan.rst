@@ -26,16 +26,23 @@ Levels, clocks and modes
 
    * - Level
      - Instances
-     - Planned cells
+     - Logic cells
      - SRAMs
    * - ``btr_port``
      - ``u_port0`` to ``u_port3``
-     - 26,000
+     - about 36,400
      - 4 x ``fakeregfile_32x46``, 1 x ``fakeram7_256x32``
    * - ``btr_top`` (own logic)
      - 1
-     - 16,000
+     - about 10,850
      - 2 x ``fakeregfile_128x64``, 1 x ``fakeram7_256x32``
+
+The cell counts are those of the first synthesis at ``SAMPLE_BITS`` 7,
+without buffers and before scan (run R3). The partition is larger than
+first estimated because the flow maps its adders for speed, which the
+interpolator and the estimator need to close at 941 ps. The top is smaller
+because each gearbox needs only a 124-bit queue and the per-port sub-lists
+reduce the dispatcher to one pointer a port.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +505,8 @@ until that cycle.
 - ``theta`` is loaded with ``est_phase`` when ``est_line`` is at least
   ``LOCK_LINE``, and otherwise with ``start_ref + start_phase`` modulo 2^16.
 - ``facc`` is loaded with ``start_freq << 8``, clamped to +-``FACC_MAX``.
+- With ``start_live``, the loop's own live values stand in for
+  ``start_phase`` and ``start_freq`` (see `ONU table`_).
 - The Mueller-Muller history is cleared, and the filter holds its start
   values until the error of the burst's first word arrives.
 - ``ref`` is loaded with ``start_ref`` and advances by ``F_FRAC`` a word.
@@ -518,7 +527,8 @@ last error has left it.
 interpolator input (42 cycles after it is at the estimator input), and the
 end values hold until the next ``end_valid``. A burst-end value can reach
 the next burst's start only if that burst's ``start_taken`` comes later,
-which needs a gap of at least 12 cycles between the two bursts.
+which needs a gap of at least 12 cycles between the two bursts. A shorter
+gap is bridged by the live values.
 
 Fixed-point formats
 -------------------
@@ -707,17 +717,39 @@ first word has not yet reached the interpolator and in the pending burst.
 A forward wins over a table read that returns in the same cycle, and a read
 that returns later was made after the write. The start values move with
 their burst from the pending slot to the started one, also while their
-read is still out. So an ONU that returns after zero or one other bursts
-(A-A, A-B-A) starts from its newest locked values whenever they are ready
-before its start values are taken.
+read is still out. So an ONU that returns after one other burst (A-B-A),
+or in the next burst at a guard of 12 cycles or more, starts from its
+newest locked values. The middle burst and its guards take at least 40
+cycles, so A-B-A always has them in time.
 
-Note that this does not hold for A-A at the minimum guard. A burst's end
-values come 42 cycles after its last word enters the partition, and the
-next burst's start values are taken 30 cycles after its first word, so
-forwarding between two bursts in a row needs a guard of at least 12
-cycles. Below that the second burst starts from the table as it was
-before the first one ended. An A-B-A return always has the newest values,
-because the middle burst and its guards take at least 40 cycles.
+A-A at a shorter guard cannot wait for the end values. They come 42
+cycles after the running burst's last word enters the partition, and the
+next burst's start values are taken 30 cycles after its first word. We
+therefore take that burst's start values from the loop itself. Burst
+control raises ``start_live`` with ``start_taken`` when the burst being
+loaded has the ONU-ID of the burst before it and that burst's end values
+have not come yet. The loop then uses:
+
+- as phase, ``theta - ref`` of the word at the interpolator input in that
+  cycle, two words before the new burst's first word
+- as frequency, ``facc >> 8`` as used in that word's increment
+
+These are formed exactly as the end values, 3 to 10 words after the
+running burst's last word (guards of 4 to 11 cycles), while the loop still
+runs on that burst's last errors. The phase is taken against the running
+burst's ``ref`` and added to the new ``start_ref``, as a table phase
+would be, also across a frame start. The ONU-IDs are compared when the new
+burst starts, so the take needs only a registered flag.
+
+The lock test is not complete at the take, because the error mean needs
+the running burst's last errors. We apply the half that is known:
+
+- A running burst whose ``est_line`` was below ``LOCK_LINE`` can never
+  lock, so it hands nothing on. The new burst takes the table or forwarded
+  value, as it would after a longer guard.
+- A running burst that passed ``LOCK_LINE`` hands on its live values even
+  if it then ends with an error mean above ``LOCK_ERR``. Being unlocked, it
+  still writes nothing to the table.
 
 Report word
 -----------

@@ -214,8 +214,10 @@ def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, s
 
     Returns (syms, end): syms is a list of (count, data) per burst word,
     data holding lane k in bits 5k+4:5k; end is a dict with est_phase,
-    est_line, theta0, freq (signed int), phase, locked, line, err, and the
-    per-word lists theta and error (E).
+    est_line, theta0, freq (signed int), phase, locked, line, err, the
+    per-word lists theta and error (E), and live, the (freq, phase) of the
+    last word and of each of the LOOP_DELAY words after it, formed like the
+    end values while the loop runs on.
 
     Example::
 
@@ -236,9 +238,11 @@ def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, s
     errors = []
     thetas = []
     syms = []
+    live = []
     last_soft = None
-    end_freq = 0
-    for n in range(length):
+
+    # the loop runs on after the last word, still taking the burst's last errors
+    for n in range(length + LOOP_DELAY):
         if n >= LOOP_DELAY:
             error = errors[n - LOOP_DELAY]
             corr = clamp(-(error << kp), CORR_MAX)
@@ -249,27 +253,29 @@ def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, s
             freq = facc >> 8
         increment = (F_FRAC + freq + corr) % PHASE_ONE
         total = theta + increment
-        count = 11 + (total >> 16)
-        soft = soft_word(words[n], words[n + 1], words[n + 2], theta, count, sample_bits)
-        errors.append(mm_error(soft, count, last_soft))
-        last_soft = soft[count - 1]
-        syms.append((count, pack_soft(soft)))
-        thetas.append(theta)
-        end_freq = freq
+        if n < length:
+            count = 11 + (total >> 16)
+            soft = soft_word(words[n], words[n + 1], words[n + 2], theta, count, sample_bits)
+            errors.append(mm_error(soft, count, last_soft))
+            last_soft = soft[count - 1]
+            syms.append((count, pack_soft(soft)))
+            thetas.append(theta)
+        if n >= length - 1:
+            live.append((signed(freq, 16), (theta - start_ref - n * F_FRAC) % PHASE_ONE))
         theta = total % PHASE_ONE
-    last_ref = (start_ref + (length - 1) * F_FRAC) % PHASE_ONE
     err = sum(abs(e) for e in errors[-ERR_WORDS:]) >> 4
     end = {
         "est_phase": est_phase,
         "est_line": est_line,
         "theta0": theta0,
-        "freq": signed(end_freq, 16),
-        "phase": (thetas[-1] - last_ref) % PHASE_ONE,
+        "freq": live[0][0],
+        "phase": live[0][1],
         "line": est_line,
         "err": min(err, 1023),
         "locked": est_line >= lock_line and err <= lock_err,
         "theta": thetas,
         "error": errors,
+        "live": live,
     }
     return syms, end
 
@@ -295,13 +301,17 @@ def run_port(bursts, adc, sample_bits=SAMPLE_BITS, kp=KP_DEFAULT, ki=KI_DEFAULT,
     after the sweep that follows a reset. A burst starts from the newest
     locked end values of its ONU whose end_valid comes at least FORWARD_GAP
     cycles before its own start_taken; an unlocked burst writes nothing.
-    Returns one dict per burst with onu_id, start, length, syms, end,
-    start (freq, phase, ref) and report.
+    A burst that follows one of its own ONU whose end values are not ready
+    by then starts from that burst's live values instead, taken at the word
+    TAKE_LEAD words before its own first word, if that burst's line reached
+    lock_line. Returns one dict per burst with onu_id, start, length, syms,
+    end, start (freq, phase, ref) and report.
     """
     if table is None:
         table = {}
     results = []
     pending = []
+    previous = None
     for onu_id, start, length in bursts:
         take_cycle = start + EST_LATENCY
         for ready_cycle, written_id, values in list(pending):
@@ -309,12 +319,18 @@ def run_port(bursts, adc, sample_bits=SAMPLE_BITS, kp=KP_DEFAULT, ki=KI_DEFAULT,
                 table[written_id] = values
                 pending.remove((ready_cycle, written_id, values))
         freq, phase = table.get(onu_id, (0, 0))
+        if previous is not None:
+            last_word, end_cycle, previous_id, previous_end = previous
+            if (previous_id == onu_id and end_cycle + FORWARD_GAP > take_cycle
+                    and previous_end["line"] >= lock_line):
+                freq, phase = previous_end["live"][start - TAKE_LEAD - last_word]
         start_ref = ref(start)
         words = [adc[c] for c in range(start - 1, start + length + 1)]
         syms, end = process_burst(words, sample_bits, freq, phase, start_ref, kp, ki, lock_line, lock_err)
         end_cycle = start + length - 1 + DELAY_LINE + END_LATENCY
         if end["locked"]:
             pending.append((end_cycle, onu_id, (end["freq"], end["phase"])))
+        previous = (start + length - 1, end_cycle, onu_id, end)
         results.append({
             "onu_id": onu_id, "start": start, "length": length, "syms": syms, "end": end,
             "start_values": (freq, phase, start_ref), "report": report_word(onu_id, end),

@@ -406,9 +406,28 @@ def returning():
         inflight += [Grant(port, LAST_START + 1 + index, 40, 120 + port, kind=SKIPPED) for index in range(16)]
         inflight.append(Grant(port, end + 44, 80, onu, signal=signal(rng, amplitude=6.0, ppm=80.0)))
 
-    # the frame before leaves time to write 80 entries
+    # A-A at guards of 4, 8, 11 and 12, the last of which is forwarded. The returns on port 0 are
+    # weak, so they start from the handed-on phase, and port 1 chains strong returns. On port 2 a
+    # silent burst hands nothing on and a slipping one hands on what it has. Port 3 mixes A-B-A.
+    slipping = dict(ppm=3000.0, amplitude=40.0)
+    guards = []
+    layout = [(0, 160, 40, fast), (164, 100, 40, weak), (268, 160, 41, slow), (436, 100, 41, weak),
+              (540, 160, 42, fast), (712, 100, 42, weak)]
+    guards += [Grant(0, start, length, onu, signal=signal(rng, **options)) for start, length, onu, options in layout]
+    layout = [(0, 160, 43, fast), (164, 160, 43, fast), (332, 160, 43, fast), (504, 160, 43, fast),
+              (675, 100, 43, weak)]
+    guards += [Grant(1, start, length, onu, signal=signal(rng, **options)) for start, length, onu, options in layout]
+    layout = [(0, 160, 44, fast), (164, 100, 44, dict(silent=True)), (268, 100, 44, weak), (372, 300, 45, slipping),
+              (676, 100, 45, weak)]
+    guards += [Grant(2, start, length, onu, signal=signal(rng, **options)) for start, length, onu, options in layout]
+    layout = [(0, 160, 46, slow), (164, 36, 47, fast), (204, 100, 46, weak), (308, 160, 46, slow),
+              (476, 100, 46, weak)]
+    guards += [Grant(3, start, length, onu, signal=signal(rng, **options)) for start, length, onu, options in layout]
+
+    # The frame before the in-flight one leaves time to write 80 entries, and the in-flight one
+    # leaves time for its status check after the last skipped entry.
     frames = [Frame(frame_cycles(grants), grants), Frame(300, later),
-              Frame(frame_cycles(inflight), inflight, status=PAST_END)]
+              Frame(frame_cycles(inflight) + 800, inflight, status=PAST_END), Frame(frame_cycles(guards), guards)]
     return Case("returning", frames, counters=True)
 
 

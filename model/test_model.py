@@ -133,6 +133,30 @@ def test_port_table_uses_newest_locked_values():
     assert first["report"] >> 22 == 7 and first["report"] >> 20 & 1 == 1
 
 
+@pytest.mark.parametrize("guard, live", [(4, True), (8, True), (11, True), (12, False)])
+def test_a_a_below_the_forwarding_guard_starts_from_live_values(guard, live):
+    plan = [(100, 160, 0.3, False), (260 + guard, 100, 0.6, True)]
+    bursts = [channel.Burst(start, length, phase, ppm=80, amplitude=6.0 if weak else 40.0, seed=start)
+              for start, length, phase, weak in plan]
+    adc = channel.stream(600, bursts)
+    first, again = model.run_port([(7, start, length) for start, length, phase, weak in plan], adc)
+    assert first["end"]["locked"]
+    word = plan[1][0] - model.TAKE_LEAD - (plan[0][0] + plan[0][1] - 1)
+    expected = first["end"]["live"][word] if live else (first["end"]["freq"], first["end"]["phase"])
+    assert again["start_values"][:2] == expected
+    assert first["end"]["live"][0] == (first["end"]["freq"], first["end"]["phase"])
+
+
+def test_a_running_burst_below_lock_line_hands_nothing_on():
+    plan = [(100, 160, 0.3, 40.0), (264, 100, 0.6, 6.0), (368, 100, 0.1, 6.0)]
+    bursts = [channel.Burst(start, length, phase, ppm=80, amplitude=amplitude, seed=start)
+              for start, length, phase, amplitude in plan]
+    adc = channel.stream(600, bursts)
+    first, weak, again = model.run_port([(7, start, length) for start, length, phase, amplitude in plan], adc)
+    assert weak["end"]["line"] < model.LOCK_LINE_DEFAULT
+    assert again["start_values"][:2] == (first["end"]["freq"], first["end"]["phase"])
+
+
 def test_gearbox_packs_lane_zero_first():
     syms = [(12, sum((k + 1) << (5 * k) for k in range(12))), (11, 0x1F)]
     words = model.gearbox(syms)

@@ -27,6 +27,7 @@ module ctrl_burst_tb;
   logic [7:0]            table_read_onu, table_write_onu;
   logic [31:0]           table_read_data, table_write_data;
   logic [15:0]           start_freq, start_phase, start_ref;
+  logic                  start_live;
   logic                  start_taken = 0;
   logic                  end_valid = 0;
   logic [15:0]           end_freq = 0, end_phase = 0, end_line = 0;
@@ -48,7 +49,7 @@ module ctrl_burst_tb;
     .table_write_request (table_write_request), .table_write_onu (table_write_onu),
     .table_write_data (table_write_data), .table_sweep_done (table_sweep_done),
     .start_freq (start_freq), .start_phase (start_phase), .start_ref (start_ref),
-    .start_taken (start_taken),
+    .start_live (start_live), .start_taken (start_taken),
     .end_valid (end_valid), .end_freq (end_freq), .end_phase (end_phase), .end_locked (end_locked),
     .end_line (end_line), .end_err (end_err),
     .rpt_valid (rpt_valid), .rpt_data (rpt_data),
@@ -109,6 +110,7 @@ module ctrl_burst_tb;
     logic [15:0] freq;
     logic [15:0] phase;
     logic [15:0] ref_value;
+    logic        live;
   } start_t;
 
   start_t taken [$];
@@ -146,7 +148,7 @@ module ctrl_burst_tb;
   end
 
   always @(posedge clk) begin
-    if (start_taken) taken.push_back('{start_freq, start_phase, start_ref});
+    if (start_taken) taken.push_back('{start_freq, start_phase, start_ref, start_live});
   end
 
   // CREDITS AND REPORTS
@@ -200,6 +202,18 @@ module ctrl_burst_tb;
   function automatic logic [15:0] ref_of(input int frame_cycle);
     return 16'((longint'(frame_cycle) * 46514) % 65536);
   endfunction
+
+  typedef struct {
+    logic [7:0] onu;
+    int         start;
+    bit         live;
+  } live_case_t;
+
+  // ONU, start and expected flag: A, A at guard 4, B, B at 10, 11 and 12
+  live_case_t live_plan [6] = '{
+    '{8'd21, 1100, 1'b0}, '{8'd21, 1144, 1'b1}, '{8'd22, 1188, 1'b0},
+    '{8'd22, 1238, 1'b1}, '{8'd22, 1289, 1'b1}, '{8'd22, 1341, 1'b0}
+  };
 
   int frame_start_cycle;
   int window_words;
@@ -320,6 +334,22 @@ module ctrl_burst_tb;
     status_clear <= 2'b01;
     tick();
     status_clear <= 2'b00;
+
+    // LIVE START VALUES
+    // A burst of the running burst's ONU is flagged live while that burst's end values are still
+    // to come at the take, which is below a guard of 12 cycles.
+    $display("cycle %0d: live start values", cycle);
+    foreach (live_plan[index]) begin
+      wait_credit();
+      dispatch(live_plan[index].onu, live_plan[index].start, 40);
+      next_end_locked.push_back(1'b1);
+      next_end_freq.push_back(16'(index));
+      next_end_phase.push_back(16'(index));
+      wait_frame_cycle(live_plan[index].start + 34);
+      check(taken[$].live == live_plan[index].live,
+            $sformatf("burst at %0d: start_live %b", live_plan[index].start, taken[$].live));
+    end
+    tick(60);
 
     // PENDING BURST WHOSE FRAME ENDS
     $display("cycle %0d: pending burst whose frame ends", cycle);

@@ -13,7 +13,7 @@ module dsp_tb;
 
   // VECTORS
   logic [170:0] stim [DEPTH];
-  logic [47:0]  starts [DEPTH];
+  logic [48:0]  starts [DEPTH];
   logic [31:0]  estimates [DEPTH];
   logic [65:0]  syms [DEPTH];
   logic [58:0]  ends [DEPTH];
@@ -51,6 +51,7 @@ module dsp_tb;
   logic [15:0]                  start_freq;
   logic [15:0]                  start_phase;
   logic [15:0]                  start_ref;
+  logic                         start_live;
   logic                         start_taken;
   logic [2*LANES-1:0]           lane_offset;
   logic [LANES*SAMPLE_BITS-1:0] lane_mu;
@@ -107,6 +108,7 @@ module dsp_tb;
     .start_freq  (start_freq),
     .start_phase (start_phase),
     .start_ref   (start_ref),
+    .start_live  (start_live),
     .start_taken (start_taken),
     .kp          (config_words[0][3:0]),
     .ki          (config_words[1][3:0]),
@@ -176,9 +178,9 @@ module dsp_tb;
     if (interp_valid && interp_last)
       last_cycles.push_back(cycle);
     if (take_index < burst_count && first_cycles.size() > take_index)
-      {start_freq, start_phase, start_ref} <= starts[take_index];
+      {start_live, start_freq, start_phase, start_ref} <= starts[take_index];
     else
-      {start_freq, start_phase, start_ref} <= {$urandom, $urandom};
+      {start_live, start_freq, start_phase, start_ref} <= {$urandom, $urandom};
   end
 
   // CHECKS

@@ -67,17 +67,29 @@ def main():
     words = channel.stream(total, bursts, noise=2.0, seed=args.seed)
 
     # MODEL
+    # Every odd burst that follows the previous one closely enough is flagged live. It then starts
+    # from the previous burst's live values if that burst's line reached LOCK_LINE.
     starts = []
     estimates = []
     syms = []
     ends = []
-    for burst in bursts:
+    previous = None
+    for index, burst in enumerate(bursts):
         freq = int(rng.integers(-700, 700)) if args.case != "gains" else int(rng.integers(-32768, 32768))
         phase = int(rng.integers(0, 1 << 16))
         reference = int(rng.integers(0, 1 << 16))
+        live = 0
+        shown = (freq, phase)
+        if previous is not None and index % 2 == 1:
+            word = burst.start - model.TAKE_LEAD - (previous[0].start + previous[0].words - 1)
+            if word <= model.LOOP_DELAY:
+                live = 1
+                if previous[1]["line"] >= config["lock_line"]:
+                    freq, phase = previous[1]["live"][word]
         window = words[burst.start - 1:burst.start + burst.words + 1]
         sym_words, end = model.process_burst(window, args.sample_bits, freq, phase, reference, **config)
-        starts.append((freq & 0xFFFF, phase, reference))
+        previous = (burst, end)
+        starts.append((live, shown[0] & 0xFFFF, shown[1], reference))
         estimates.append((end["est_phase"], end["est_line"]))
         for index, (count, data) in enumerate(sym_words):
             syms.append((index == 0, index == burst.words - 1, count, data))
@@ -95,8 +107,8 @@ def main():
         for word, flag in zip(words, flags):
             out.write("%x\n" % (flag << 168 | word))
     with open(os.path.join(args.out, "starts.hex"), "w") as out:
-        for freq, phase, reference in starts:
-            out.write("%012x\n" % (freq << 32 | phase << 16 | reference))
+        for live, freq, phase, reference in starts:
+            out.write("%013x\n" % (live << 48 | freq << 32 | phase << 16 | reference))
     with open(os.path.join(args.out, "est.hex"), "w") as out:
         for phase, line in estimates:
             out.write("%08x\n" % (phase << 16 | line))
