@@ -1,41 +1,42 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
-THREADS ?= 8
 BUILD ?= build
 RTL_DIR ?= rtl
 
 RTL := $(RTL_DIR)/btr_pkg.sv $(sort $(filter-out $(RTL_DIR)/btr_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 PORT := $(BUILD)/btr_port
 TOP := $(BUILD)/btr_top
+CLOCK_PS := 941
 
-export FLOW_HOME THREADS PLACE_TIMING_DRIVEN
+export FLOW_HOME
 export QT_QPA_PLATFORM := offscreen
 export FLOW_DIR := flow
-export CLOCK_PS := 941
 export BLOCK_DIR := $(abspath $(BUILD))
 
 BLACKBOXES_btr_top := btr_port
 SRAMS_btr_port := fakeregfile_32x46 fakeram7_256x32
 SRAMS_btr_top := fakeregfile_128x64 fakeram7_256x32
-PYTHON_EXE ?= python3
 ABSTRACT_CORNERS := slow fast typical
-
-COMMON_TCL := flow/setup.tcl flow/scan.tcl
-SDC_btr_port := constraints/btr_port_func.sdc constraints/btr_port_drive.sdc
-SDC_btr_top := constraints/btr_top_func.sdc constraints/btr_top_drive.sdc
 ABSTRACT := $(PORT)/btr_port.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PORT)/btr_port_$(corner).lib)
 
-# Each stage runs one tool session on the previous checkpoint and leaves its own log beside it.
-define run_openroad
-	@mkdir -p $(dir $@)
-	$(3) DESIGN=$(1) OUT=$(dir $@) $(OPENROAD) -no_init -exit $(2) > $(basename $@).log 2>&1 \
-	  || (tail -40 $(basename $@).log; exit 1)
-endef
+# THREADS
+# Every OpenROAD stage runs at a fixed thread count, so that a rerun gives the same database, and the count
+# is part of its stamp. The views and reports take 4 because they run beside other stages.
+THREADS_btr_port := floorplan=8 pdn=8 global=8 place=8 cts=8 groute=8 route=8 final=8 views=4 reports=4
+THREADS_btr_top := floorplan=8 pdn=8 global=8 place=8 cts=8 groute=8 route=8 extract=8 eco=8 final=8 views=4 reports=4
+threads = $(or $(patsubst $(2)=%,%,$(filter $(2)=%,$(THREADS_$(1)))),$(error no thread count for $(1) $(2)))
 
+# FILES READ BY EVERY SESSION
+# The top's sessions all load the partition's abstract.
+LEVEL_INPUTS_btr_port := flow/setup.tcl flow/btr_port.tcl constraints/btr_port_func.sdc constraints/btr_port_drive.sdc
+LEVEL_INPUTS_btr_top := flow/setup.tcl flow/btr_top.tcl constraints/btr_top_func.sdc constraints/btr_top_drive.sdc \
+  $(addsuffix .sha,$(ABSTRACT))
 
-.PHONY: signoff all port top synth floorplan pdn global place reports abstract handoff sram-views bumps ci-flow early clean-port clean-top
+.PHONY: signoff all port top synth floorplan pdn global place reports abstract handoff handoff-port handoff-top \
+  sram-views bumps ci-flow early clean-port clean-top FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -44,83 +45,133 @@ all: port top
 port: $(PORT)/final.gds $(PORT)/reports/place.txt $(ABSTRACT)
 top: $(TOP)/final.gds $(TOP)/reports/place.txt
 
+# STAMPS
+# A stage depends on its stamp alone. The stamp holds the hash of every file that the stage reads and the
+# command that it runs, and is rewritten only when one of them changes, so file dates never start a stage.
+# A stage reads an earlier stage's output through the hash written beside that output (NAME.sha). An output
+# rebuilt to the same content therefore leaves the later stages as they are.
+stamp = $(dir $(1)).stamps/$(notdir $(1)).inputs
+hashed = $(addsuffix .sha,$(1))
+
+FORCE:
+
+# The hashes and stamps are written under make -n too, so a dry run lists the stages whose own inputs changed.
+# The stages after them show up only once their outputs are rebuilt and found to differ.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+%.sha: %
+	+@$(if $(DRY_RUN),test ! -f $< || )sha256sum < $< > $@
+
+# $(call stamp_rule,TARGET,INPUTS,COMMAND)
+define stamp_rule
+$(call stamp,$(1)): $(2) FORCE
+	+@$$(PYTHON) scripts/stamp.py $$@ $$(if $$(DRY_RUN),--dry-run) --setting='FLOW_HOME=$$(FLOW_HOME)' --setting='$(3)' \
+	  $$(filter-out FORCE,$$^)
+endef
+
+# OPENROAD STAGES
+# Each stage runs one tool session on the level's earlier outputs and leaves its own log beside its target.
+# $(call openroad_command,LEVEL,THREAD KEY,SCRIPT,ENVIRONMENT)
+# $(call openroad_stage,LEVEL,TARGET,THREAD KEY,SCRIPT,EARLIER OUTPUTS,OTHER INPUTS,ENVIRONMENT)
+openroad_command = $(strip DESIGN=$(1) OUT=$(BUILD)/$(1)/ THREADS=$(call threads,$(1),$(2)) $(4) $(OPENROAD) -no_init -exit $(3))
+
+define openroad_stage
+$(BUILD)/$(1)/$(2): $(call stamp,$(BUILD)/$(1)/$(2))
+	@mkdir -p $$(dir $$@)
+	$(call openroad_command,$(1),$(3),$(4),$(7)) > $$(basename $$@).log 2>&1 || (tail -40 $$(basename $$@).log; exit 1)
+
+$(call stamp_rule,$(BUILD)/$(1)/$(2),$(4) $(LEVEL_INPUTS_$(1)) $(call hashed,$(addprefix $(BUILD)/$(1)/,$(5))) $(6),\
+  $(call openroad_command,$(1),$(3),$(4),$(7)))
+endef
+
 # SYNTHESIS
-$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/abc_delay.script
-	@mkdir -p $(dir $@)
-	DESIGN=$* OUT=$(dir $@) BLACKBOXES="$(BLACKBOXES_$*)" RTL="$(RTL)" \
-	  $(YOSYS) -c flow/synth.tcl > $(dir $@)1_synth.log 2>&1 || (tail -40 $(dir $@)1_synth.log; exit 1)
-	$(PYTHON) scripts/flow_cells.py --netlist $@ --top $* > $(dir $@)1_synth_cells.txt
-	cat $(dir $@)1_synth_cells.txt
+synth_command = DESIGN=$(1) OUT=$(BUILD)/$(1)/ BLACKBOXES="$(BLACKBOXES_$(1))" RTL="$(RTL)" CLOCK_PS=$(CLOCK_PS) $(YOSYS) -c flow/synth.tcl
 
-# FLOORPLAN, POWER GRID AND PLACEMENT
-$(PORT)/2_floorplan.odb: $(PORT)/1_synth.v flow/floorplan.tcl flow/btr_port_floorplan.tcl flow/btr_port.tcl $(COMMON_TCL) $(SDC_btr_port)
-	$(call run_openroad,btr_port,flow/floorplan.tcl)
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v flow/floorplan.tcl flow/btr_top_floorplan.tcl flow/btr_top.tcl $(COMMON_TCL) $(SDC_btr_top) $(ABSTRACT)
-	$(call run_openroad,btr_top,flow/floorplan.tcl)
+define synth_stage
+$(BUILD)/$(1)/1_synth.v: $(call stamp,$(BUILD)/$(1)/1_synth.v)
+	@mkdir -p $$(dir $$@)
+	$(call synth_command,$(1)) > $(BUILD)/$(1)/1_synth.log 2>&1 || (tail -40 $(BUILD)/$(1)/1_synth.log; exit 1)
+	$$(PYTHON) scripts/flow_cells.py --netlist $$@ --top $(1) > $(BUILD)/$(1)/1_synth_cells.txt
+	cat $(BUILD)/$(1)/1_synth_cells.txt
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl flow/%_pdn.tcl
-	$(call run_openroad,$*,flow/pdn.tcl)
+$(call stamp_rule,$(BUILD)/$(1)/1_synth.v,$(RTL) flow/synth.tcl flow/abc_delay.script scripts/flow_cells.py,$(call synth_command,$(1)))
+endef
+$(eval $(call synth_stage,btr_port))
+$(eval $(call synth_stage,btr_top))
 
-$(BUILD)/%/4_global.odb: $(BUILD)/%/3_pdn.odb flow/global_place.tcl
-	$(call run_openroad,$*,flow/global_place.tcl)
+# FLOORPLAN TO ROUTING
+define level_flow
+$(call openroad_stage,$(1),2_floorplan.odb,floorplan,flow/floorplan.tcl,1_synth.v,flow/scan.tcl flow/$(1)_floorplan.tcl)
+$(call openroad_stage,$(1),3_pdn.odb,pdn,flow/pdn.tcl,2_floorplan.odb,flow/$(1)_pdn.tcl)
+$(call openroad_stage,$(1),4_global.odb,global,flow/global_place.tcl,3_pdn.odb,flow/scan.tcl,PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
+$(call openroad_stage,$(1),5_place.odb,place,flow/place.tcl,4_global.odb)
+$(call openroad_stage,$(1),6_cts.odb,cts,flow/cts.tcl,5_place.odb,$(wildcard flow/$(1)_clock.tcl))
+$(call openroad_stage,$(1),7_groute.odb,groute,flow/global_route.tcl,6_cts.odb)
+$(call openroad_stage,$(1),8_route.odb,route,flow/detail_route.tcl,7_groute.odb)
+endef
+$(eval $(call level_flow,btr_port))
+$(eval $(call level_flow,btr_top))
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/4_global.odb flow/place.tcl
-	$(call run_openroad,$*,flow/place.tcl)
-
-# CLOCK TREE, ROUTING AND FINISH
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl
-	$(call run_openroad,$*,flow/cts.tcl)
-
-$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/global_route.tcl
-	$(call run_openroad,$*,flow/global_route.tcl)
-
-$(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/detail_route.tcl
-	$(call run_openroad,$*,flow/detail_route.tcl)
+# FINISH
+# The final session writes the database, DEF, netlist and SPEF together, so the database's hash stands for
+# all four in the stamps after it.
+$(eval $(call openroad_stage,btr_port,final.odb,final,flow/final.tcl,8_route.odb))
 
 # The top's last hold misses after routing are repaired by an ECO on the routed database.
-$(TOP)/8_extract.spef: $(TOP)/8_route.odb flow/extract.tcl
-	$(call run_openroad,btr_top,flow/extract.tcl)
-$(TOP)/9_eco.odb: $(TOP)/8_route.odb $(TOP)/8_extract.spef flow/eco.tcl
-	$(call run_openroad,btr_top,flow/eco.tcl)
-$(TOP)/final.odb: $(TOP)/9_eco.odb flow/final.tcl
-	$(call run_openroad,btr_top,flow/final.tcl,ECO=1)
+$(eval $(call openroad_stage,btr_top,8_extract.spef,extract,flow/extract.tcl,8_route.odb))
+$(eval $(call openroad_stage,btr_top,9_eco.odb,eco,flow/eco.tcl,8_route.odb 8_extract.spef))
+$(eval $(call openroad_stage,btr_top,final.odb,final,flow/final.tcl,9_eco.odb,,ECO=1))
 
-# The database, DEF and netlist are written before extraction; the SPEF and reports follow.
-$(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/final.tcl
-	$(call run_openroad,$*,flow/final.tcl)
+# GDS
+# $(call gds_command,LEVEL,OTHER ARGUMENTS)
+gds_command = $(PYTHON_EXE) scripts/flow_gds.py --def $(BUILD)/$(1)/final.def --top $(1) --allow-empty "fake.*" \
+  $(foreach macro,$(SRAMS_$(1)),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(2) --out $(BUILD)/$(1)/final.gds
 
-$(PORT)/final.gds: $(PORT)/final.odb scripts/flow_gds.py
-	$(PYTHON_EXE) scripts/flow_gds.py --def $(PORT)/final.def --top btr_port --allow-empty 'fake.*' \
-	  $(foreach macro,$(SRAMS_btr_port),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) --out $@ > $(PORT)/gds.log 2>&1 \
-	  || (cat $(PORT)/gds.log; exit 1)
-$(TOP)/final.gds: $(TOP)/final.odb $(PORT)/final.gds scripts/flow_gds.py
-	$(PYTHON_EXE) scripts/flow_gds.py --def $(TOP)/final.def --top btr_top --allow-empty 'fake.*' \
-	  $(foreach macro,$(SRAMS_btr_top),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
-	  --lef $(PORT)/btr_port.lef --gds $(PORT)/final.gds --out $@ > $(TOP)/gds.log 2>&1 || (cat $(TOP)/gds.log; exit 1)
+$(PORT)/final.gds: $(call stamp,$(PORT)/final.gds)
+	$(call gds_command,btr_port) > $(PORT)/gds.log 2>&1 || (cat $(PORT)/gds.log; exit 1)
+$(eval $(call stamp_rule,$(PORT)/final.gds,$(call hashed,$(PORT)/final.odb) scripts/flow_gds.py,$(call gds_command,btr_port)))
+
+TOP_GDS_ARGUMENTS := --lef $(PORT)/btr_port.lef --gds $(PORT)/final.gds
+$(TOP)/final.gds: $(call stamp,$(TOP)/final.gds)
+	$(call gds_command,btr_top,$(TOP_GDS_ARGUMENTS)) > $(TOP)/gds.log 2>&1 || (cat $(TOP)/gds.log; exit 1)
+$(eval $(call stamp_rule,$(TOP)/final.gds,$(call hashed,$(TOP)/final.odb $(PORT)/final.gds $(PORT)/btr_port.lef) \
+  scripts/flow_gds.py,$(call gds_command,btr_top,$(TOP_GDS_ARGUMENTS))))
 
 # REPORTS
-$(BUILD)/%/reports/place.txt: $(BUILD)/%/5_place.odb flow/report.tcl flow/ir.tcl scripts/flow_cells.py scripts/flow_paths.py scripts/flow_sram_power.py
-	@mkdir -p $(dir $@)
-	DESIGN=$* OUT=$(BUILD)/$*/ $(OPENROAD) -no_init -exit flow/report.tcl > $(BUILD)/$*/reports/report.log 2>&1 \
-	  || (tail -40 $(BUILD)/$*/reports/report.log; exit 1)
-	$(PYTHON) scripts/flow_sram_power.py $(BUILD)/$*/views
-	DESIGN=$* OUT=$(BUILD)/$*/ CORNERS=typical SRAM_VIEWS=$(BUILD)/$*/views $(OPENROAD) -no_init -exit flow/ir.tcl \
-	  > $(BUILD)/$*/reports/ir.log 2>&1 || (tail -40 $(BUILD)/$*/reports/ir.log; exit 1)
-	$(PYTHON) scripts/flow_cells.py --cells $(BUILD)/$*/reports/cells.tsv --top $* --slvt-limit > $(BUILD)/$*/reports/cells.txt
-	$(PYTHON) scripts/flow_paths.py $(BUILD)/$*/reports/setup_paths.txt > $(BUILD)/$*/reports/worst_paths.txt
-	cat $(BUILD)/$*/reports/utilization.txt $(BUILD)/$*/reports/setup_summary.txt $(BUILD)/$*/reports/cells.txt \
-	  $(BUILD)/$*/reports/worst_paths.txt > $@
-	grep -h "Worstcase IR drop\|Percentage drop" $(BUILD)/$*/reports/ir.txt >> $@
+# $(call reports_stage,LEVEL)
+reports_command = $(call openroad_command,$(1),reports,flow/report.tcl) ; \
+  $(call openroad_command,$(1),reports,flow/ir.tcl,CORNERS=typical SRAM_VIEWS=$(BUILD)/$(1)/views)
+
+define reports_stage
+$(BUILD)/$(1)/reports/place.txt: $(call stamp,$(BUILD)/$(1)/reports/place.txt)
+	@mkdir -p $$(dir $$@)
+	$(call openroad_command,$(1),reports,flow/report.tcl) > $(BUILD)/$(1)/reports/report.log 2>&1 \
+	  || (tail -40 $(BUILD)/$(1)/reports/report.log; exit 1)
+	$$(PYTHON) scripts/flow_sram_power.py $(BUILD)/$(1)/views
+	$(call openroad_command,$(1),reports,flow/ir.tcl,CORNERS=typical SRAM_VIEWS=$(BUILD)/$(1)/views) \
+	  > $(BUILD)/$(1)/reports/ir.log 2>&1 || (tail -40 $(BUILD)/$(1)/reports/ir.log; exit 1)
+	$$(PYTHON) scripts/flow_cells.py --cells $(BUILD)/$(1)/reports/cells.tsv --top $(1) --slvt-limit > $(BUILD)/$(1)/reports/cells.txt
+	$$(PYTHON) scripts/flow_paths.py $(BUILD)/$(1)/reports/setup_paths.txt > $(BUILD)/$(1)/reports/worst_paths.txt
+	cat $(BUILD)/$(1)/reports/utilization.txt $(BUILD)/$(1)/reports/setup_summary.txt $(BUILD)/$(1)/reports/cells.txt \
+	  $(BUILD)/$(1)/reports/worst_paths.txt > $$@
+	grep -h "Worstcase IR drop\|Percentage drop" $(BUILD)/$(1)/reports/ir.txt >> $$@
+
+$(call stamp_rule,$(BUILD)/$(1)/reports/place.txt,flow/report.tcl flow/ir.tcl $(LEVEL_INPUTS_$(1)) \
+  $(call hashed,$(BUILD)/$(1)/5_place.odb) scripts/flow_cells.py scripts/flow_paths.py scripts/flow_sram_power.py,$(reports_command))
+endef
+$(eval $(call reports_stage,btr_port))
+$(eval $(call reports_stage,btr_top))
 
 # VIEWS
 # Each timing view is written in a session with only its own corner loaded, and each mode's SDC in its own.
+# The sessions of one level write separate files and logs, so they run side by side.
 define level_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
-	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=slow VIEW=lef)
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl constraints/$(1)_func.sdc
-	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=$$* VIEW=lib)
-$(BUILD)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb flow/abstract.tcl constraints/$(1)_%.sdc constraints/$(1)_drive.sdc
-	$$(call run_openroad,$(1),flow/abstract.tcl,CORNERS=slow VIEW=sdc MODE=$$*)
+$(call openroad_stage,$(1),$(1).lef,views,flow/abstract.tcl,final.odb,,CORNERS=slow VIEW=lef)
+$(call openroad_stage,$(1),$(1)_slow.lib,views,flow/abstract.tcl,final.odb,,CORNERS=slow VIEW=lib)
+$(call openroad_stage,$(1),$(1)_fast.lib,views,flow/abstract.tcl,final.odb,,CORNERS=fast VIEW=lib)
+$(call openroad_stage,$(1),$(1)_typical.lib,views,flow/abstract.tcl,final.odb,,CORNERS=typical VIEW=lib)
+$(call openroad_stage,$(1),$(1)_func.sdc,views,flow/abstract.tcl,final.odb,,CORNERS=slow VIEW=sdc MODE=func)
+$(call openroad_stage,$(1),$(1)_shift.sdc,views,flow/abstract.tcl,final.odb,constraints/$(1)_shift.sdc,CORNERS=slow VIEW=sdc MODE=shift)
 endef
 $(eval $(call level_views,btr_port))
 $(eval $(call level_views,btr_top))
@@ -128,9 +179,12 @@ abstract: $(ABSTRACT)
 
 # HAND-OFF
 # GDS, LEF, Liberty at each corner, netlist, SPEF and each mode's SDC of both levels, in one folder each.
+# These are plain copies of build files, so they follow those files' dates.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS = $(1).gds $(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc
-handoff: $(foreach level,btr_port btr_top,$(addprefix $(HANDOFF)/$(level)/,$(call HANDOFF_VIEWS,$(level))))
+handoff: handoff-port handoff-top
+handoff-port: $(addprefix $(HANDOFF)/btr_port/,$(call HANDOFF_VIEWS,btr_port))
+handoff-top: $(addprefix $(HANDOFF)/btr_top/,$(call HANDOFF_VIEWS,btr_top))
 define level_handoff
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(dir $$@)
@@ -147,19 +201,27 @@ $(eval $(call level_handoff,btr_top))
 
 # SIGN-OFF SRAM VIEWS
 # The sign-off configurations read the kit's SRAM views without internal power, and add the load by power.macro_mw.
+# One session writes all three, so they are one grouped target.
 SRAM_VIEWS := build/sram_views
-$(SRAM_VIEWS)/%.lib: scripts/flow_sram_power.py
-	$(PYTHON) scripts/flow_sram_power.py --no-internal $(SRAM_VIEWS)
-sram-views: $(SRAM_VIEWS)/fakeregfile_32x46.lib $(SRAM_VIEWS)/fakeram7_256x32.lib $(SRAM_VIEWS)/fakeregfile_128x64.lib
+SRAM_LIBS := $(foreach macro,fakeregfile_32x46 fakeram7_256x32 fakeregfile_128x64,$(SRAM_VIEWS)/$(macro).lib)
+sram_views_command = $(PYTHON) scripts/flow_sram_power.py --no-internal $(SRAM_VIEWS)
+
+$(SRAM_LIBS) &: $(call stamp,$(SRAM_VIEWS))
+	$(sram_views_command)
+$(eval $(call stamp_rule,$(SRAM_VIEWS),scripts/flow_sram_power.py,$(sram_views_command)))
+sram-views: $(SRAM_LIBS)
 
 # BUMPS
 # The bumps as source points on the top's M9 straps, for the sign-off configuration's power sources.
-$(TOP)/bump_sources.toml: $(TOP)/3_pdn.odb scripts/flow_bumps.py
-	$(OPENROAD) -python -no_init -exit scripts/flow_bumps.py $< $@
+bumps_command = $(OPENROAD) -python -no_init -exit scripts/flow_bumps.py $(TOP)/3_pdn.odb $(TOP)/bump_sources.toml
+
+$(TOP)/bump_sources.toml: $(call stamp,$(TOP)/bump_sources.toml)
+	$(bumps_command)
+$(eval $(call stamp_rule,$(TOP)/bump_sources.toml,$(call hashed,$(TOP)/3_pdn.odb) scripts/flow_bumps.py,$(bumps_command)))
 
 # SIGN-OFF
-# Both levels to GDS with their hand-off views, then the sign-off command at each level and the own checks.
-signoff: all handoff sram-views bumps
+# The script builds both levels and runs the partition's checks while the top is built, then the top's.
+signoff:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) OPENROAD=$(OPENROAD) sh scripts/make_signoff.sh
 
 # SHORTHANDS

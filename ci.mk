@@ -21,10 +21,8 @@ ci-bench-top: sram-views
 	signoff run signoff/btr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_top
 
 # The top's early run reads the partition's abstract, written here from its global placement.
-ci-early: ci-flow
-	$(MAKE) sram-views
+ci-early: ci-flow sram-views
 	signoff run signoff/btr_port.toml --early $(CI_PORT)/4_global.odb
-	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/btr_top/1_synth.v
-	DESIGN=btr_port OUT=$(CI_PORT)/ STAGE=4_global CORNERS=slow VIEW=lef $(OPENROAD) -no_init -exit flow/abstract.tcl \
-	  > $(CI_PORT)/abstract_lef.log 2>&1 || (tail -20 $(CI_PORT)/abstract_lef.log; exit 1)
+	DESIGN=btr_port OUT=$(CI_PORT)/ STAGE=4_global CORNERS=slow VIEW=lef THREADS=$(call threads,btr_port,views) \
+	  $(OPENROAD) -no_init -exit flow/abstract.tcl > $(CI_PORT)/abstract_lef.log 2>&1 || (tail -20 $(CI_PORT)/abstract_lef.log; exit 1)
 	signoff run signoff/btr_top.toml -D views=$(CI_PORT) --early $(CI_BUILD)/btr_top/1_synth.v

@@ -1,13 +1,14 @@
 #!/bin/sh
-# Runs sign-off at both levels and the project's own checks, and fails if any of them fails.
-# Every step runs, whatever the one before gave, so that one run lists every miss.
 BUILD=${BUILD:-build}
 OWN=$BUILD/own
 PYTHON=${PYTHON:-python3}
 OPENROAD=${OPENROAD:-openroad}
+MAKE=${MAKE:-make}
+JOBS=${JOBS:-3}
 mkdir -p "$OWN"
 : > "$OWN/summary.txt"
 
+# Every check runs, whatever the one before gave, so that one run lists every miss.
 step() {
   name=$1
   shift
@@ -23,24 +24,44 @@ step() {
   printf '%-22s %s\n' "$name" "$verdict" >> "$OWN/summary.txt"
 }
 
-# SIGN-OFF
-step signoff_port signoff run signoff/btr_port.toml
-step signoff_top signoff run signoff/btr_top.toml
+summary() {
+  echo "== summary"
+  cat "$OWN/summary.txt"
+  ! grep -q FAIL "$OWN/summary.txt"
+}
 
-# OWN CHECKS
-step targets_port $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_port --odb $BUILD/btr_port/final.odb
+# PARTITION AND TOP SYNTHESIS
+# The top needs nothing of the partition before its floorplan, so it is synthesized beside the partition's flow.
+"$MAKE" -j"$JOBS" BUILD="$BUILD" port handoff-port sram-views "$BUILD/btr_top/1_synth.v" || exit 1
+
+# PARTITION CHECKS BESIDE THE TOP
+# These read the partition's files, the SRAM views and the RTL, which the top's build leaves as they are.
+(
+  step signoff_port signoff run signoff/btr_port.toml
+  step targets_port $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_port --odb $BUILD/btr_port/final.odb
+  step scan_flush_port $PYTHON scripts/scan_flush.py --level btr_port --netlist $BUILD/btr_port/final.v \
+    --chains $BUILD/btr_port/scan_chains.tsv --build $OWN/scan_port
+  step reset_x_port $PYTHON scripts/reset_x.py --level btr_port --build $OWN/reset_port
+  step reset_x_top $PYTHON scripts/reset_x.py --level btr_top --build $OWN/reset_top
+) &
+partition_checks=$!
+"$MAKE" -j"$JOBS" BUILD="$BUILD" all handoff bumps
+built=$?
+wait $partition_checks
+if [ $built -ne 0 ]; then
+  summary
+  echo "make stopped before the top's sign-off"
+  exit 1
+fi
+
+# TOP
+step signoff_top signoff run signoff/btr_top.toml
 step targets_top $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_top --odb $BUILD/btr_top/final.odb \
   --partition-odb $BUILD/btr_port/final.odb
 step flat_timing $PYTHON scripts/flat_timing.py --port-out $BUILD/signoff/btr_port --top-out $BUILD/signoff/btr_top \
   --build $OWN/flat_timing
-step scan_flush_port $PYTHON scripts/scan_flush.py --level btr_port --netlist $BUILD/btr_port/final.v \
-  --chains $BUILD/btr_port/scan_chains.tsv --build $OWN/scan_port
 step scan_flush_top $PYTHON scripts/scan_flush.py --level btr_top --netlist $BUILD/btr_top/final.v \
   --chains $BUILD/btr_top/scan_chains.tsv --partition-netlist $BUILD/btr_port/final.v \
   --partition-chains $BUILD/btr_port/scan_chains.tsv --build $OWN/scan_top
-step reset_x_port $PYTHON scripts/reset_x.py --level btr_port --build $OWN/reset_port
-step reset_x_top $PYTHON scripts/reset_x.py --level btr_top --build $OWN/reset_top
 
-echo "== summary"
-cat "$OWN/summary.txt"
-! grep -q FAIL "$OWN/summary.txt"
+summary
