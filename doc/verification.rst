@@ -101,10 +101,14 @@ Runs
        frame each port's last burst is a weak return whose entry follows 16
        skipped ones. It reaches the port two cycles before its start, in the
        cycle of the table write of the port's first burst, so its table read
-       returns after the burst has started.
-     - start values as the model's table and forwarding rule give them,
-       also from a read that returns after the start, top ``STATUS`` bit 1
-     - DR-7, DR-2, table read in flight
+       returns after the burst has started. A fourth frame has A-A at guards
+       of 4, 8, 11 and 12 cycles with weak returns and with a chain of
+       strong ones, A-A after a silent and after a slipping burst (3,000
+       ppm, locked line, unlocked error mean), and A-B-A.
+     - start values as the model's table, forwarding and live rules give
+       them, also from a read that returns after the start, top ``STATUS``
+       bit 1
+     - DR-7, R3-1, DR-2, table read in flight
    * - ``test=silent``
      - Noise-only grants to ONUs with a locked entry and to new ones, weak
        bursts of the same ONUs after them. ``LOCK_LINE`` is set to 300.
@@ -298,16 +302,12 @@ to fail on a broken input before it was trusted.
    * - ``scripts/flat_timing.py``
      - Setup and hold across the hierarchy in both modes at SS and FF, one
        corner a session in OpenSTA, on each level's final netlist and its
-       sign-off SPEF (the partition's read once for each instance). The
-       partition's SRAM derate is applied by the script, because the top's
-       SDC does not load that SRAM's view.
-     - a renamed port, a renamed module, a missing SPEF, unannotated nets,
-       negative slack, a time-out
-
-On the first full pass the flat timing ran but is not valid: 175,155
-drivers stayed unannotated, because the SPEF names of the flat layouts,
-which hold slashes, did not match the netlist's escaped names, and the
-script fails on that, as it must.
+       SPEF (the partition's read once for each instance with ``-path``).
+       The partition's SRAM derate is applied by the script, because the
+       top's SDC does not load that SRAM's view. A session fails when more
+       than 10 drivers that have a load are unannotated, fully or in part.
+     - a renamed port, a renamed module, a missing SPEF, a partition SPEF
+       with renamed nets, negative slack, a time-out
 
 The reset check releases all resets together. Single-domain resets,
 resets in mid-traffic and at each cycle of a crossing are the bench's
@@ -319,6 +319,144 @@ zero-delay, so it checks connection, order, polarity and domain; shift
 hold is the sign-off timing's in shift mode. The SDC sets no clock-path
 slew limit, so there is no own clock-slew check; the sign-off command
 holds clock pins to 60 ps at the typical corner.
+
+Flat timing
+-----------
+
+Both levels are flat layouts, so their instance and net names hold slashes
+and brackets (``u_reports/hold11515``, ``g_port[3].u_gearbox/_0080_``). The
+netlists write them as escaped identifiers, and sta's Verilog reader stores
+each slash escaped against its path divider ``/``. The extractor leaves
+those slashes bare, and sign-off's SPEF declares ``*DIVIDER |`` so that they
+read as part of the name. The first version of the script switched sta's
+divider to ``|`` around ``read_spef``, as sign-off does in OpenROAD, where
+a name is held as written. In sta no name then matched the netlist, and a
+copy with the slashes escaped did not help, because under divider ``|`` the
+reader drops that escape. That left 41,389 drivers unannotated in each
+partition and 9,599 in the top, 175,155 in all.
+
+The script now writes a copy of each SPEF at run time with divider ``/``
+and every slash in a name escaped, which is the netlist's own form, and
+never changes sta's divider. The copies read without a warning, both from
+the flow's SPEF (``*DIVIDER /``) and from sign-off's. As in sign-off, the
+parasitics are read before the SDC, since the port budgets need the tree's
+latency, and again after it, since a load that the SDC sets is not seen
+until they are read again.
+
+A session fails when more than 10 drivers with a load are unannotated or
+partly annotated. Drivers without a load carry no wire, so the extractor
+writes no net for them. They are listed in ``unannotated.rpt`` and not
+counted, 1,408 in every session:
+
+- the clock trees' dummy loads (188 in the top, 279 in each partition)
+- unused outputs of the list and ring logic in the top (28)
+- unused outputs of the loop (6) and SRAM read bits (13) in each partition
+
+To see the limit work, we gave the script a partition SPEF in which the
+10,646 names under ``u_loop`` were renamed ``u_lp``. Every session failed
+with 23,868 loaded drivers unannotated, and listed the ``read_spef``
+warnings (``net u_lp\/_1769_ not found``). A missing SPEF fails before any
+session starts.
+
+The run below reads ``build/btr_top/final.v`` and ``final.spef`` and the
+partition's ``build/btr_port/final.v`` and ``final.spef``, 4 sessions side
+by side at 4 threads each, 4 to 5 minutes a session. Every session had 0
+loaded drivers unannotated. The sign-off folders' netlists and SPEF, which
+``make signoff`` passes, gave the same figures to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold endpoints failing
+     - Verdict
+   * - func
+     - SS
+     - 7.3
+     - 8.3
+     - 0
+     - pass
+   * - func
+     - FF
+     - 268.1
+     - -3.3
+     - 11
+     - fail
+   * - shift
+     - SS
+     - 4405.9
+     - 8.3
+     - 0
+     - pass
+   * - shift
+     - FF
+     - 4525.8
+     - -3.3
+     - 11
+     - fail
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Start
+     - End
+     - Slack (ps)
+     - Level
+   * - setup, func SS
+     - ``u_port3/u_input/word[159]_reg``
+     - ``u_port3/u_estimator/group_sum[12]_reg/D``
+     - 7.3
+     - partition (6.0 in its own sign-off)
+   * - hold, SS
+     - ``rpt_data[103]_reg``
+     - ``u_reports/g_port[3].word[13]_reg/D``
+     - 8.3
+     - top
+   * - hold, FF
+     - ``ring_in_data[13]``
+     - ``ring_pin_data[13]_reg/D``
+     - -3.3
+     - top
+   * - hold, FF
+     - ``u_port3/u_interp/g_lane[7].u_lane/value[0]_reg``
+     - ``u_port3/u_control/pend_values[5]_reg/SI``
+     - -1.2
+     - partition
+   * - hold, FF
+     - ``u_port3/u_loop/difference[3]_reg``
+     - ``u_port3/u_loop/phase_hold[3]_reg/D``
+     - -0.4
+     - partition
+
+The misses read by the invalid run are not real. The report SRAM's write
+data (``u_reports/u_sram/u_macro/wd_in``) holds by 3.9 ps at FF at worst
+(``wd_in[16]`` by 8.8 ps, against -29.5), and ``scan_in[5]`` into
+``g_port[3].u_gearbox/fec_data[17]_reg/SI`` holds by 20.4 ps at SS
+(against -9.8). Both came from wires that counted as nothing.
+
+The 11 hold misses at FF are real and are the same in both modes:
+
+- Eight are top inputs into the ring pin registers (``ring_in_data`` bits
+  13, 2, 1, 8, 9, 6 and 5, and ``scan_in[7]`` into
+  ``ring_pin_data[13]_reg/SI``), worst -3.3 ps. The top's own sign-off
+  passes the same path by 3.1 ps. The input delay counts from the mean
+  ``clk_ring`` arrival, and in the flat design that mean includes the
+  partitions' ring registers, so the reference moves 6.5 ps earlier
+  (``u_port0/u_ring_reset/reset_reg/CLK`` at 149.8 ps instead of
+  ``u_ring/error_reg/CLK`` at 156.3 ps). The top's sign-off cannot see
+  this, because the partitions' registers are hidden in their Liberty
+  views. It must be fixed in the top, with more hold delay on the ring
+  inputs or a ring tree balanced with the partitions'.
+- Three are inside the partition, in ``u_port3`` and ``u_port0``:
+  ``pend_values[5]_reg/SI`` from the interpolator (-1.2 and -0.8 ps) and
+  ``u_loop/phase_hold[3]_reg/D`` (-0.4 ps). The partition's own sign-off
+  passes them by 0.7 and 1.5 ps, and the flat clock tree costs them about
+  2 ps. They must be fixed in the partition, by repairing hold with a few
+  picoseconds of margin.
 
 Not checked
 ===========

@@ -1,7 +1,5 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set port_out $::env(PORT_OUT)
-set top_out $::env(TOP_OUT)
 set out $::env(FLAT_OUT)
 set with_spef [expr {![info exists ::env(NO_SPEF)] || $::env(NO_SPEF) eq "" || $::env(NO_SPEF) eq "0"}]
 file mkdir $out
@@ -22,10 +20,17 @@ proc guarded {what body {allowed {}}} {
   if {$code} {
     return -code error "$what: $result"
   }
+  set count 0
   foreach line [split $messages \n] {
     if {![regexp {^(Warning|Error)} $line]} continue
     if {[regexp {^\w+:? (?:STA-)?(\d+)} $line -> id] && $id in $allowed} continue
-    fault "$what: $line"
+    incr count
+    if {$count <= 20} {
+      fault "$what: $line"
+    }
+  }
+  if {$count > 20} {
+    fault "$what: [expr {$count - 20}] more warnings or errors"
   }
   return $result
 }
@@ -73,8 +78,10 @@ foreach macro {fakeregfile_32x46 fakeram7_256x32 fakeregfile_128x64} {
   guarded "read_liberty" {read_liberty $lib_dir/$macro.lib} {1212}
 }
 
+sta::set_thread_count 4
+
 # NETLISTS
-foreach netlist [list $port_out/layout/final.v $top_out/layout/final.v] {
+foreach netlist [list $::env(PORT_NETLIST) $::env(TOP_NETLIST)] {
   if {![file exists $netlist]} {
     error "no netlist $netlist"
   }
@@ -88,40 +95,24 @@ if {![llength $partitions]} {
 puts "partitions: [lsort [lmap partition $partitions {get_full_name $partition}]]"
 
 # PARASITICS
-# The divider is taken from each file, because sign-off writes | for a flat layout whose names hold slashes.
-proc read_parasitics {spef args} {
-  if {![file exists $spef]} {
-    error "no parasitics $spef"
+# The SPEF copies come from flat_timing.py with divider / and the slashes inside names escaped. The
+# network's path divider must stay /, because the Verilog reader has already stored every escaped
+# identifier against it, and no name would match under another divider.
+proc read_parasitics {} {
+  global partitions
+  foreach spef [list $::env(TOP_SPEF) $::env(PORT_SPEF)] {
+    if {$spef eq "" || ![file exists $spef]} {
+      error "no parasitics '$spef'"
+    }
   }
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  sta::set_path_divider $divider
-  set code [catch {guarded "read_spef $spef" {read_spef {*}$args $spef}} result]
-  sta::set_path_divider /
-  if {$code} {
-    error $result
+  guarded "read_spef $::env(TOP_SPEF)" {read_spef $::env(TOP_SPEF)}
+  foreach partition $partitions {
+    set path [get_full_name $partition]
+    guarded "read_spef -path $path $::env(PORT_SPEF)" {read_spef -path $path $::env(PORT_SPEF)}
   }
 }
 if {$with_spef} {
-  read_parasitics $top_out/parasitics/$corner.spef
-  foreach partition $partitions {
-    read_parasitics $port_out/parasitics/$corner.spef -path [get_full_name $partition]
-  }
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  set file [open $out/annotation.rpt w]
-  puts $file $annotation
-  close $file
-  set counted 0
-  foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    incr counted
-    if {$count > 0} {
-      fault "[string trim $line] (see $out/annotation.rpt)"
-    }
-  }
-  if {$counted != 2} {
-    fault "report_parasitic_annotation gave no counts that could be read"
-  }
+  read_parasitics
 } else {
   puts "DEVELOPMENT: no parasitics are read, so wires count as nothing"
 }
@@ -131,6 +122,7 @@ if {$with_spef} {
 # partitions' own clk_ring and clk_core crossings.
 # Without parasitics the netlists come from placement, before the tree, so their clocks stay ideal.
 set ::clock_tree_built $with_spef
+sta::set_analysis_type_cmd on_chip_variation
 switch $mode {
   func {set sdc_files {constraints/btr_top_func.sdc constraints/btr_top_drive.sdc}}
   shift {set sdc_files {constraints/btr_top_shift.sdc constraints/btr_top_drive.sdc}}
@@ -149,6 +141,78 @@ if {![llength $partition_srams]} {
 set_timing_derate -early -cell_delay 0.90 $partition_srams
 set_timing_derate -late -cell_delay 1.10 $partition_srams
 
+# The SDC's output loads are timed wrongly until the parasitics are read again, and its port budgets
+# need the tree's latency, so the SPEF is read both before and after it.
+if {$with_spef} {
+  read_parasitics
+
+  # ANNOTATION
+  set limit $::env(UNANNOTATED_LIMIT)
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set file [open $out/annotation.rpt w]
+  puts -nonewline $file $annotation
+  close $file
+
+  set section ""
+  set found [dict create]
+  set unloaded {}
+  set loaded {}
+  set partial {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section full
+      dict set found full $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set found partial $count
+    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "the annotation report names $name, which is not a pin"
+      }
+      if {[$pin is_top_level_port]} {
+        set net [[$pin term] net]
+      } else {
+        set net [$pin net]
+      }
+      if {$net eq "NULL" || ![llength [sta::net_load_pins $net]]} {
+        lappend unloaded $name
+      } else {
+        lappend loaded $name
+      }
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend partial $name
+    } elseif {!($section eq "partial" && [regexp {^  \S+$} $line]) && [string trim $line] ne ""} {
+      error "unreadable line in the annotation report: $line"
+    }
+  }
+  if {[dict size $found] != 2
+      || [dict get $found full] != [llength $loaded] + [llength $unloaded]
+      || [dict get $found partial] != [llength $partial]} {
+    error "the annotation report's counts do not match its lists"
+  }
+
+  # Drivers without a load (the tree's dummy loads, unused SRAM read bits and unused outputs) have no
+  # wire, so the extractor writes no net for them. They are listed but not limited.
+  set file [open $out/unannotated.rpt w]
+  puts $file "loaded drivers without parasitics: [llength $loaded]"
+  foreach name $loaded { puts $file "  $name" }
+  puts $file "partially annotated drivers: [llength $partial]"
+  foreach name $partial { puts $file "  $name" }
+  puts $file "drivers without a load: [llength $unloaded]"
+  foreach name $unloaded { puts $file "  $name" }
+  close $file
+  set missing [expr {[llength $loaded] + [llength $partial]}]
+  puts "annotation: $missing loaded drivers unannotated (limit $limit), [llength $unloaded] drivers without a load"
+  if {$missing > $limit} {
+    fault "$missing loaded drivers are not annotated, more than $limit (see $out/unannotated.rpt)"
+  }
+  set example [lindex [concat $loaded $partial] 0]
+  set annotation_row [list unannotated $missing [llength $unloaded] $limit [expr {$example eq "" ? "-" : $example}]]
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set unconstrained [string trim [sta::redirect_string_end]]
@@ -161,6 +225,9 @@ if {$unconstrained ne ""} {
 
 # SLACK
 set summary [open $out/summary.tsv w]
+if {[info exists annotation_row]} {
+  puts $summary [join $annotation_row \t]
+}
 foreach {side check} {max setup min hold} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
