@@ -7,7 +7,9 @@ it and were given only the requirements and the plan. Each finding below
 came with a failing case. The plan was fixed as listed, and each row names
 the bench run or flow run that covers it. A second reading of the plan
 found the cases R2-1 to R2-5, which are handled in the same way. R3-1
-closes the A-A limit that DR-7 left open.
+closes the A-A limit that DR-7 left open. The change of R3-1 was reviewed
+in the same way, from the requirements and the plan alone, and R3-2 to
+R3-6 are its findings. R3-2 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +157,50 @@ closes the A-A limit that DR-7 left open.
      - bench run ``test=returning`` (A-A at guards of 4, 8, 11 and 12, weak
        and strong returns, a silent and a slipping running burst); model
        tests; unit benches of burst control and of the loop
+   * - R3-2
+     - A-A across a frame start with a weak return preamble. The live
+       phase is measured against the ending frame's ``ref`` and applied to
+       the new frame's ``start_ref``, which is off by N x ``F_FRAC`` modulo
+       2^16 (up to 0.33 symbol when N is 132,813).
+     - medium
+     - Not changed in this round. Table and forwarded values carry the
+       same offset across a frame start, because the table keeps phase
+       against ``ref`` by the plan's convention, so the finding concerns
+       that convention and not the live values. It acts only when the
+       return's preamble misses ``LOCK_LINE``. Listed as open.
+     - none yet (open)
+   * - R3-3
+     - A0-A-B of one ONU at short guards. A test for "end values not yet
+       come" that clears on any ``end_valid`` after B starts would let
+       A0's late end values stand in for A's live values.
+     - medium
+     - The test counts the bursts in the loop at the take (two open
+       entries), so it refers to the burst just before B in burst order.
+       An assertion checks the count at every take.
+     - bench run ``test=returning``; assertion in burst control
+   * - R3-4
+     - A guard of exactly 11 puts the take and the running burst's
+       ``end_valid`` in the same cycle, which the rule's wording leaves open.
+     - low
+     - The loop count still shows two open entries in that cycle, so the
+       return takes the live values, as the interface states.
+     - bench run ``test=returning`` (guard 11)
+   * - R3-5
+     - A running burst that passes ``LOCK_LINE`` but slips hands its values
+       on at guards up to 11, although from a guard of 9 the whole error
+       sum of its last 16 words is known at the take.
+     - low
+     - Not changed. The rule keeps one test for every guard under 12.
+     - bench run ``test=returning`` (slipping burst at guard 4)
+   * - R3-6
+     - Clearing the Mueller-Muller history at the take, before the running
+       burst's last detector terms are formed, would change that burst's
+       ``end_err``.
+     - low
+     - The RTL and the model form the running burst's terms bit-exactly
+       against each other in the loop's unit bench, and ``end_err`` is
+       checked at the ports in every bench run with A-A at guard 4.
+     - unit bench of the loop; bench run ``test=returning``
 
 One finding was not taken up. The reviewers asked for the planned cell
 counts of 26,000 and 16,000 as the limits' ``cells``. The specification's

@@ -1,0 +1,143 @@
+=====================
+Temagami-BTR hand-off
+=====================
+
+The hand-off holds the views of both levels, ``btr_port`` and
+``btr_top``, as ``make handoff`` collects them in
+``build/handoff/LEVEL/``. Each view is a copy of a file that the level's
+flow writes from its final routed database, the database that the
+level's sign-off run reads. The chip integrates
+``btr_top``. The partition's views are delivered as well, because the
+top's GDS, netlist and SPEF hold ``u_port0`` to ``u_port3`` as instances
+of it, and flat timing needs its netlist and SPEF.
+
+Views
+=====
+
+The table stands at commit ``b9bb454``. The layouts of both levels were
+built from the synthesis of commit ``ae3364b``, and the RTL frozen at
+``6694fb0`` changes no logic against it. We refresh the commit, the runs
+and the table at each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 30 10 16
+
+   * - View
+     - File
+     - Built by
+     - Run
+     - Rests on
+   * - GDS
+     - ``btr_port.gds``
+     - ``make port``, ``scripts/flow_gds.py`` from the final DEF with the
+       kit's cell GDS
+     - R7, signed off as S3
+     - empty SRAM cells
+   * - LEF abstract
+     - ``btr_port.lef``
+     - ``make abstract``, ``flow/abstract.tcl`` (``VIEW=lef``)
+     - R7
+     -
+   * - Liberty SS, TT, FF
+     - ``btr_port_slow.lib``, ``btr_port_typical.lib``,
+       ``btr_port_fast.lib``
+     - ``make abstract``, ``flow/abstract.tcl`` (``VIEW=lib``), one corner
+       a session, on the final SPEF
+     - R7
+     - typical-only SRAM views
+   * - Netlist
+     - ``btr_port.v``
+     - ``make port``, ``flow/final.tcl``
+     - R7, signed off as S3
+     -
+   * - SPEF
+     - ``btr_port.spef``
+     - ``make port``, ``flow/final.tcl``
+     - R7, signed off as S3
+     -
+   * - SDC, functional and shift
+     - ``btr_port_func.sdc``, ``btr_port_shift.sdc``
+     - ``make handoff``, ``flow/abstract.tcl`` (``VIEW=sdc``), one mode a
+       session
+     - R7
+     -
+   * - GDS
+     - ``btr_top.gds``
+     - ``make top``, ``scripts/flow_gds.py`` from the final DEF with the
+       kit's cell GDS and the partition's LEF and GDS
+     - R10, signed off as S4
+     - the partition's GDS above, empty SRAM cells
+   * - LEF abstract
+     - ``btr_top.lef``
+     - ``make handoff``, ``flow/abstract.tcl`` (``VIEW=lef``)
+     - R10
+     -
+   * - Liberty SS, TT, FF
+     - ``btr_top_slow.lib``, ``btr_top_typical.lib``,
+       ``btr_top_fast.lib``
+     - ``make handoff``, ``flow/abstract.tcl`` (``VIEW=lib``), one corner
+       a session, on the final SPEF
+     - R10
+     - the partition's Liberty views, typical-only SRAM views
+   * - Netlist
+     - ``btr_top.v``
+     - ``make top``, ``flow/final.tcl``
+     - R10, signed off as S4
+     - the partition's netlist
+   * - SPEF
+     - ``btr_top.spef``
+     - ``make top``, ``flow/final.tcl``
+     - R10, signed off as S4
+     - the partition's SPEF
+   * - SDC, functional and shift
+     - ``btr_top_func.sdc``, ``btr_top_shift.sdc``
+     - ``make handoff``, ``flow/abstract.tcl`` (``VIEW=sdc``), one mode a
+       session
+     - R10
+     - the partition's Liberty views
+
+The Liberty corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+and FF at 0.77 V and 0 C.
+
+What the views rest on
+======================
+
+- The kit's SRAMs have no layout. Each SRAM is an empty cell in the GDS,
+  named after its macro (``fakeregfile_32x46``, ``fakeram7_256x32``,
+  ``fakeregfile_128x64``), and must be filled with the real macro's layout
+  at chip level. DRC and LVS of both levels ran with those cells empty.
+- The partition's views in this hand-off are the ones that the top was
+  built with and signed off with. Run S4 read exactly this LEF, these
+  three Liberty files and this GDS of ``btr_port``.
+- The kit's SRAM views exist at the typical corner only, and every corner
+  reads them with a 10% derate on their cell delays. Every SS and FF arc
+  that passes an SRAM is therefore an estimate, in the Liberty views of
+  both levels.
+- The SRAM power in every power and drop figure is a stated load, so
+  those figures are estimates too. The grid's figures are in Temagami-BTR
+  power grid.
+- The top's timing views and its sign-off rest on the partition's Liberty
+  views. Flat timing across both levels is our own check and still misses
+  hold by up to 3.3 ps at FF (Temagami-BTR verification, section Flat
+  timing).
+
+Notes on single views
+=====================
+
+- The Liberty views are written from the functional constraints without
+  the driving cells, because the timing model would otherwise count the
+  clock port's driver into every arc. They are written on the routed clock
+  trees, so each corner carries its own insertion delay.
+- Each SDC is the mode's constraints as read on the routed tree, with the
+  clocks propagated. Port delays name as their reference the clock pin of
+  the register at the mean clock arrival, so the SDC is read with the
+  level's own netlist and not with its abstract.
+- The SPEF comes from one extraction with the kit's RC rules, and every
+  corner reads the same file.
+- The netlist leaves out fill, tap and decap cells, which are in the GDS
+  only.
+- The abstracts obstruct every layer that the level uses over its whole
+  outline: M1 to M6 for the partition and M1 to M9 for the top.
+- ``make handoff`` builds every view that is missing or older than its
+  inputs, through the targets named above, and then copies it.

@@ -1,0 +1,334 @@
+===============================
+Temagami-BTR integration notes
+===============================
+
+Temagami-BTR is delivered as one hard block, ``btr_top``, that holds the
+four hardened partitions ``u_port0`` to ``u_port3``. Its signal pins lie on
+M5 along its north and south edges, its supply pins are the M9 straps over
+its whole area, and its abstract obstructs M1 to M9 over the whole outline,
+so no chip route may cross it. This note gives what the chip needs and the
+views do not state. The views themselves are listed in Temagami-BTR
+hand-off. The block is not signed off yet, and every figure that is still
+open is listed at the end.
+
+Placement
+=========
+
+The current outline is 403.776 x 204.39 um (run R10). The block was built
+and signed off in R0, with its south edge toward the four ADCs and its
+north edge toward the FEC decoder and the MAC. Inside it the partitions
+stand in R0 in a row above an 8.64 um strip of ADC input registers, at
+x = 5.184 + 100.8 P um and y = 8.64 um for ``u_portP``, with 9.792 um
+channels between them. The top's own logic and SRAMs fill the band above
+them.
+
+- We place the partitions on 0.576 um steps from the top's origin, a
+  common multiple of the M3, M5 and M7 pitches, so that their pins stay on
+  the top's tracks. The chip should place ``btr_top`` on the same steps.
+- A mirror about the vertical axis (MY) keeps the pins on their edges and
+  tracks but reverses the order of the ports along each edge and moves the
+  bump plan against the grid. A rotation by 90 degrees would put the M5
+  pins on vertical edges and is not supported.
+- The partition will be rebuilt on a smaller outline (86.40 x 137.97 um,
+  from run R7's routed area at 56% utilization). The top's outline, the
+  pin positions and the bump offsets below will change with it.
+
+Pins
+====
+
+Every signal pin is on M5. Positions are the pin centres in um from the
+block's west edge, in the current build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 24 32
+
+   * - Pins
+     - Edge
+     - From x to x (um)
+     - Note
+   * - ``adc0_sample[167:0]`` to ``adc3_sample[167:0]``
+     - south
+     - 14.9 to 86.4, plus 100.8 a port
+     - straight below each partition's own ``adc_sample`` pins, bit 0 at
+       the west end
+   * - ``fec0_*``, ``fec1_*``
+     - north
+     - 10.0 to 54.9 and 110.8 to 155.7
+     - above the west half of ports 0 and 1
+   * - ``fec2_*``, ``fec3_*``
+     - north
+     - 248.1 to 292.9 and 348.9 to 393.7
+     - above the east half of ports 2 and 3
+   * - ``scan_in``, ``scan_out`` of ``u_portP``
+     - north
+     - 57.3 to 66.8, 158.1 to 167.6, 236.1 to 245.7, 336.9 to 346.5
+     - beside each port's fec pins, on the side toward the centre
+   * - ``ring_in_*``, the top's own scan pins, ``scan_en``, ``clk_ring``,
+       ``rst_ring_n``, ``clk_mac``, ``rst_mac_n``, ``mac_*``, ``clk_core``,
+       ``rst_core_n``, ``ring_out_*``
+     - north
+     - 169.9 to 233.9
+     - in the middle, between ports 1 and 2, in that order from west to
+       east
+
+Supply pins are 40 VDD and 41 VSS straps on M9, 1.6 um wide and running
+the full height of the block, with the two nets alternating every 5 um.
+
+Power and bumps
+===============
+
+The grid was designed for the package's bump plan: bumps on a 50 um grid
+with 16 um pads, alternating VDD and VSS in a checkerboard, centred on the
+block's outline with a VDD bump at the south-west corner of the array
+(8 x 4 bumps on the current outline). The grid, the bump sites and the
+drop figures are in Temagami-BTR power grid. Any other bump positions need
+a new IR analysis. The M9 straps of each net are no more than 10 um
+apart, so every 16 um pad still lands on at least one strap of its net
+wherever it falls.
+
+At TT the block draws 145.9 mW in the steady part of its peak workload
+(run S4), 208 mA from 0.7 V, or 261 mA at the 1.25 times that the drop
+limit is stated for. The SRAM share of that figure is a stated load, so
+the power is an estimate.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup / hold uncertainty
+     - Serves
+   * - ``clk_core``
+     - 1.0625 GHz
+     - 941 ps
+     - 28.2 ps / 8 ps
+     - data path, lists (read side), dispatcher, gearboxes, report buffer
+   * - ``clk_mac``
+     - 518.4 MHz
+     - 1929 ps
+     - 57.9 ps / 8 ps
+     - allocation-list writes and report reads
+   * - ``clk_ring``
+     - 100 MHz
+     - 10 ns
+     - 300 ps / 8 ps
+     - register ring
+
+The three clocks are asynchronous to each other, and there are no
+generated or divided clocks. Every crossing inside the block passes a
+synchronized toggle or handshake, and the block's own constraints bound
+each direction to one core period. The chip must treat the three clocks
+as unrelated and need not align them. In shift mode every clock runs at
+10 ns.
+
+The block's Liberty views were written from the routed layout with the
+clock trees built, so their arcs at the pins include the insertion delay.
+The port budgets below count from the mean clock arrival at the block's
+own registers.
+
+Port budgets
+============
+
+An input delay is the part of the period used outside the block before
+the pin, and an output delay the part left outside after it. Every
+minimum delay is 0, so neither side lends hold margin to the other. The
+block assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``adcP_sample``
+     - ``clk_core``
+     - 380 ps
+     -
+   * - ``fecP_*``
+     - ``clk_core``
+     -
+     - 470 ps
+   * - ``mac_*``
+     - ``clk_mac``
+     - 45% (868 ps)
+     - 45% (868 ps)
+   * - ``ring_*``
+     - ``clk_ring``
+     - 50% (5 ns)
+     - 50% (5 ns)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the chain's clock (``scan_en`` on ``clk_core``)
+     - 50% of 10 ns in shift
+     - 50% of 10 ns in shift
+
+The ADC and FEC budgets hold in both modes. The reset pins are
+asynchronous, and inside the block each is bounded to one core period on
+its way to the synchronizers.
+
+Resets
+======
+
+``rst_core_n``, ``rst_mac_n`` and ``rst_ring_n`` are active low and
+asynchronous at the pins, and each reaches only a two-flop synchronizer in
+every domain that it clears. Each must be held low for at least 40 ns with
+all three clocks running. That is four periods of ``clk_ring``, the
+slowest clock that samples a reset. No order is required. Each reset may
+be asserted alone, at any time, or together with the others, and what a
+reset of one domain alone does is given in Temagami-BTR specification and
+plan, section Resets. After the resets are released:
+
+- after a core reset the ONU tables are swept for 256 core cycles, and no
+  burst is dispatched before the sweep ends
+- ``mac_alloc_ready`` rises three MAC edges after ``rst_mac_n`` rises, and
+  the MAC writes its first list from then on
+- after a core or MAC reset no burst is dispatched until a swap is
+  accepted at a frame start, and a frame start at least 300 core cycles
+  after the core reset ends still arms a burst at frame cycle 0
+- a ring frame sent in the first ring cycle after ``rst_ring_n`` rises is
+  taken as usual
+
+MAC interface
+=============
+
+All ``mac_`` ports are on ``clk_mac``. The full rules are in Temagami-BTR
+specification and plan, section Allocation lists, and in Temagami-BTR
+interface, sections Frame timing, List entry, Report word and Requests that
+meet.
+
+The block keeps two allocation lists of 128 entries, and the MAC writes
+only the next one. It writes the list from address 0, one entry a cycle, while
+``mac_alloc_ready`` is high, and a write while ready is low is dropped and
+flagged. It asks for the swap by holding ``mac_alloc_swap`` high in the
+cycle of ``mac_frame_start``. The swap is accepted only if entry 0 has been
+written since the last swap or reset. Ready then stays low for four to six
+MAC cycles while the list select crosses to the core and back, and
+``mac_alloc_bank`` changes at the edge where ready rises again. A frame
+start without an accepted swap gives an empty frame and is never a replay
+of the old list. Frame starts must be at least 64 MAC cycles apart.
+
+Burst reports are read over a four-phase handshake. The MAC raises
+``mac_rpt_req`` and holds it until ``mac_rpt_ack`` rises, and the block
+holds ``mac_rpt_ack`` high until the request falls. ``mac_rpt_data`` is
+valid while the acknowledge is high. When no word is waiting, or while the
+core is in reset, the acknowledge comes with ``mac_rpt_empty`` set and data
+0. Every request is answered.
+
+The register ring carries 16-bit frames of a command and a data word on
+``clk_ring``, with an idle cycle between frames, and the master keeps one
+frame on the ring at a time. A frame that addresses no node returns after
+11 ring cycles. The frame format and register map are in Temagami-BTR
+interface, section Register ring.
+
+Scan and test
+=============
+
+The block is full scan. Every register is a scan flop, including the reset
+synchronizers, and no register has an asynchronous reset. Chains are
+stitched by location within one clock domain each, so no lockup latches
+are needed. In shift mode ``scan_en`` is 1 and every clock runs at 10 ns.
+Clock gates take ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops a chain
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - top's own 0 to 5
+     - ``clk_core``
+     - 348 or 349
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - top's own 6
+     - ``clk_mac``
+     - 133
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - top's own 7
+     - ``clk_ring``
+     - 99
+   * - ``scan_in[12P+18:12P+8]``, ``scan_out`` alike
+     - ``u_portP`` chains 0 to 10
+     - ``clk_core``
+     - 321 or 322
+   * - ``scan_in[12P+19]``, ``scan_out`` alike
+     - ``u_portP`` chain 11
+     - ``clk_ring``
+     - 82
+
+That makes 56 chains, 2,323 flops in the top's own logic and 3,620 in each
+partition. The counts are those of the current build. The flow writes them
+with each chain's first and last flop, and every chain was shifted through
+on the routed netlists of both levels by our own flush check (12 of 12 in
+the partition, 56 of 56 at the top).
+
+No ATPG has been run, so there are no patterns and no fault coverage
+figure. The SRAMs are not on the chains and have no built-in self test.
+
+Open and estimated figures
+==========================
+
+The block is not signed off. The partition's last sign-off (run S3) is
+open only on clock-pin slew. The top (run S4) meets setup and hold in
+both modes at every corner on the partition's views, with +19.4 ps of
+setup at SS and +1.7 ps of hold at FF, and misses the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 12 14
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Static drop, top
+     - 3.49% VDD, 2.57% VSS, at ``u_port1``'s supply pins. The top's grid
+       is being redesigned
+     - 1.6%
+     - S4
+   * - Static drop, both levels at 1.25 times
+     - 36.35 mV VDD, 27.76 mV VSS
+     - 21 mV
+     - S3, S4
+   * - Port-register skew, top
+     - 70 to 79 ps, 179 of 944 port registers over
+     - 47 ps
+     - S4
+   * - Clock-pin slew
+     - 65.0 ps at 4 partition pins, 65.1 ps at 1 top pin, at TT
+     - 60 ps
+     - S3, S4
+   * - Data-pin slew, top
+     - 0.587 ns at 9 pins, at SS
+     - 0.32 ns
+     - S4
+   * - Hold in flat timing across the levels, FF
+     - -3.3 ps at 11 endpoints (8 inputs into the top's ring pin
+       registers, 3 in the partitions), setup met with +7.3 ps
+     - 0 ps
+     - own, on R7 and R10
+   * - Partition utilization
+     - 50.3%, outline to be rebuilt
+     - 56%
+     - R7
+
+These figures rest on models that are estimates:
+
+- The kit's SRAM views exist at the typical corner only, and every corner
+  reads them. The constraints derate their cell delays by 10% (twice the
+  on-chip variation), so every path into or out of an SRAM is an estimate
+  at SS and FF.
+- The SRAM power is a stated load for each macro (1.5, 1.2 and 2.0 mW), so
+  the power and every drop figure are estimates in that share.
+- The top's sign-off timed it on the partition's Liberty views and
+  abstract. Flat timing on both netlists and SPEF is our own check
+  (Temagami-BTR verification, section Flat timing).
+- The kit's SRAMs have no layout, so the GDS holds each SRAM as an empty
+  cell named after its macro, to be filled at chip level.
