@@ -25,7 +25,7 @@ ABSTRACT := $(PORT)/btr_port.lef $(foreach corner,$(ABSTRACT_CORNERS),$(PORT)/bt
 # THREADS
 # Every OpenROAD stage runs at a fixed thread count, so that a rerun gives the same database, and the count
 # is part of its stamp. The views and reports take 4 because they run beside other stages.
-THREADS_btr_port := floorplan=8 pdn=8 global=8 place=8 cts=8 groute=8 route=8 final=8 views=4 reports=4
+THREADS_btr_port := floorplan=8 pdn=8 global=8 place=8 cts=8 groute=8 route=8 extract=8 eco=8 final=8 views=4 reports=4
 THREADS_btr_top := floorplan=8 pdn=8 global=8 place=8 cts=8 groute=8 route=8 extract=8 eco=8 final=8 views=4 reports=4
 threads = $(or $(patsubst $(2)=%,%,$(filter $(2)=%,$(THREADS_$(1)))),$(error no thread count for $(1) $(2)))
 
@@ -115,12 +115,14 @@ $(eval $(call level_flow,btr_top))
 # FINISH
 # The final session writes the database, DEF, netlist and SPEF together, so the database's hash stands for
 # all four in the stamps after it.
-$(eval $(call openroad_stage,btr_port,final.odb,final,flow/final.tcl,8_route.odb))
-
-# The top's last hold misses after routing are repaired by an ECO on the routed database.
-$(eval $(call openroad_stage,btr_top,8_extract.spef,extract,flow/extract.tcl,8_route.odb))
-$(eval $(call openroad_stage,btr_top,9_eco.odb,eco,flow/eco.tcl,8_route.odb 8_extract.spef))
-$(eval $(call openroad_stage,btr_top,final.odb,final,flow/final.tcl,9_eco.odb,,ECO=1))
+# The last hold misses after routing are repaired at both levels by an ECO on the routed database.
+define level_eco
+$(call openroad_stage,$(1),8_extract.spef,extract,flow/extract.tcl,8_route.odb)
+$(call openroad_stage,$(1),9_eco.odb,eco,flow/eco.tcl,8_route.odb 8_extract.spef)
+$(call openroad_stage,$(1),final.odb,final,flow/final.tcl,9_eco.odb,,ECO=1)
+endef
+$(eval $(call level_eco,btr_port))
+$(eval $(call level_eco,btr_top))
 
 # GDS
 # $(call gds_command,LEVEL,OTHER ARGUMENTS)

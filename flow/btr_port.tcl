@@ -8,8 +8,8 @@ set async_ports {rst_core_n rst_ring_n}
 
 # FLOORPLAN
 # The width is a whole number of 0.576 um steps, so the top can place the block on every vertical track.
-set die_width 91.008
-set die_height 145.53
+set die_width 86.400
+set die_height 137.97
 set core_margin 1.08
 set macro_halo {2.16 1.08}
 
@@ -33,8 +33,14 @@ set max_fanout 24
 set place_timing_driven 1
 set place_displacement {27 27}
 set max_layer M6
-# Hold is repaired 6 ps beyond the SDC, the gap seen between a block alone and flat timing.
-set hold_margin 6
+# Hold is repaired 10 ps beyond the SDC. Flat timing read the block's paths 2 ps worse than the block alone,
+# and detailed routing took up to 5 ps from a 6 ps margin.
+set hold_margin 10
+set repair_slew_margin 0
+
+# CLOCK TREE
+set sink_cluster_size 12
+set sink_cluster_diameter 20
 
 # ROUTING
 set route_adjustment 0.25

@@ -8,8 +8,8 @@ set async_ports {rst_core_n rst_mac_n rst_ring_n}
 
 # FLOORPLAN
 # The partitions stand on 0.576 um steps from the die origin, so their pins stay on the top's vertical tracks.
-set die_width 403.776
-set die_height 204.39
+set die_width 385.344
+set die_height 196.83
 set core_margin 1.08
 set macro_halo {2.16 1.08}
 set edge_gap 5.184
@@ -29,9 +29,13 @@ set rail_width 0.018
 set grid_halo {0.54 0.54}
 set strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 spacing 0.256 pitch 5.4 offset 1.0}
-set strap_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 0.5}
-set strap_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 0.5}
+# The partitions' current turns from M8 down to their M6 pins through M7, which the top's signals hardly
+# use, so M7 is wide: at 0.544 um the partitions' pins dropped 1.7%, at 1.4 um 1.4%.
+set strap_m7 {width 1.6 spacing 0.256 pitch 5.4 offset 1.0}
+# M8 and M9 at a 5 um pitch put three straps of each rail under every 16 um bump pad, where at 10 um a VDD
+# pad met a single M9 strap. Straps of 1 um and wider need 1 um of spacing on these layers.
+set strap_m8 {width 1.5 spacing 1.0 pitch 5.0 offset 0.5}
+set strap_m9 {width 1.5 spacing 1.0 pitch 5.0 offset 0.5}
 
 # PLACEMENT
 set place_density 0.55
@@ -40,8 +44,17 @@ set place_timing_driven 1
 # Repeaters on nets that cross a partition can land far from any row, so legalization may move them further.
 set place_displacement {200 60}
 set max_layer M7
-# Hold is repaired 4 ps beyond the SDC, for the gap between the partition views and flat timing.
-set hold_margin 4
+# Hold is repaired 8 ps beyond the SDC. Flat timing moves the ring clock's mean arrival, which the ring
+# inputs' delays count from, 6.5 ps earlier than the top alone sees it.
+set hold_margin 8
+set eco_hold_margin 8
+# Nets between the partitions and the band ran 0.59 ns of slew once routed against the 0.32 ns limit, so
+# repair plans their repeaters with a fifth of the limit in hand.
+set repair_slew_margin 20
+
+# CLOCK TREE
+set sink_cluster_size 12
+set sink_cluster_diameter 20
 
 # ROUTING
 set route_adjustment 0.25

@@ -77,13 +77,25 @@ proc driver_location {net} {
   return {}
 }
 
-# Each SRAM clock pin joins the leaf net, below its old net, whose driver stands nearest to the pin.
+# Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the net above the leaf whose
+# driver stands nearest. A pin hung on a leaf net came 35 to 45 ps after that leaf's registers, from the
+# extra wire and pin load, and that skew cost hold buffers at every SRAM input.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc hang_sram_clocks {pins} {
   set block [ord::get_db_block]
-  set hung {}
+  set by_macro {}
   foreach {iterm name} $pins {
+    dict lappend by_macro [[$iterm getInst] getName] $iterm $name
+  }
+  set hung {}
+  dict for {macro items} $by_macro {
+    lassign $items first name
     set net [$block findNet $name]
-    lassign [[$iterm getInst] getLocation] px py
+    lassign [pin_centre $first] px py
     set best $net
     set best_distance inf
     foreach leaf [tree_leaves $net] {
@@ -96,8 +108,29 @@ proc hang_sram_clocks {pins} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    lappend hung "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$best getName]"
+    set feed $best
+    set leaf_master BUFx12_ASAP7_75t_L
+    foreach iterm [$best getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set leaf_master [[[$iterm getInst] getMaster] getName]
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+    set buffer_name "clkbuf_sram_[string map {/ _ \\ {} [ _ ] _} $macro]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] $buffer_name]
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set leaf [odb::dbNet_create $block ${buffer_name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach {iterm name} $items {
+      $iterm connect $leaf
+      lappend hung "$macro/[[$iterm getMTerm] getName] [$leaf getName] from [$feed getName]"
+    }
   }
   return $hung
 }
@@ -106,10 +139,18 @@ set sram_pins [sram_clock_pins]
 puts "SRAM clock pins taken off the tree: [expr {[llength $sram_pins] / 2}]"
 
 # CLOCK TREE
-# Clock wires are estimated on M5 (setup.tcl); BUFx12 in LVT gives the shortest insertion there.
+# Clock wires are estimated on M5 (setup.tcl); BUFx12 in LVT gives the shortest insertion there. Leaf
+# clusters are capped in size and diameter, because the builder's own choice (10 sinks within 50 um)
+# left leaf nets whose far registers saw 65 ps of slew. Clock gates count as macro sinks, whose stock
+# clusters span up to 84 um. The top builds its clk_core trunk itself.
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+if {[file exists $flow_dir/${design}_clock.tcl]} {
+  source $flow_dir/${design}_clock.tcl
+} else {
+  clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -macro_clustering_size 4 -macro_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -apply_ndr none
+}
 set hung [hang_sram_clocks $sram_pins]
 set file [open $reports/sram_clocks.txt w]
 puts $file [join $hung "\n"]
@@ -121,6 +162,15 @@ global_connect
 set ::clock_tree_built 1
 load_sdc
 set_flow_mode
+# The SDC counts the port budgets from the mean clock arrival, so it is read again once the branches
+# are delayed.
+if {[llength [info procs balance_clock_branches]]} {
+  foreach {step rounding} {30 floor 24 floor 20 round 20 round} {
+    balance_clock_branches $step $rounding
+  }
+  load_sdc
+  set_flow_mode
+}
 estimate_parasitics -placement
 
 set_placement_padding -global -left 0 -right 0
@@ -130,7 +180,7 @@ estimate_parasitics -placement
 # REPAIR
 # Hold is repaired with a margin for the difference between the block alone and flat timing. The top's
 # scan paths between distant branches of its tree need more buffers than the stock cap of 20%.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 global_connect

@@ -19,6 +19,11 @@ report_worst_slack -min
 
 # SLEW AND HOLD REPAIR
 # Only new and resized buffers and their nets are placed and routed; every other cell stays where it is.
+# The routed partition keeps 4 ps beyond the SDC, enough for the gap to flat timing, so the ECO buffers
+# only the paths that routing took below it. A level can set its own margin.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 4
+}
 set block [ord::get_db_block]
 set fixed {}
 foreach inst [$block getInsts] {
@@ -28,8 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }

@@ -71,4 +71,6 @@ dict for {master count} $counts {
 close $file
 
 # PICTURE
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
+# Placement blockages are left out: at this size their hatching renders as grey patches in the channels.
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Placement false} $reports/final.png

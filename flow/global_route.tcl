@@ -20,7 +20,7 @@ global_route -congestion_report_file $reports/congestion_groute.rpt -congestion_
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

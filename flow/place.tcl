@@ -10,7 +10,7 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_connect
 

@@ -10,6 +10,8 @@ except ImportError:
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 LAYER = "M9"
+# The pad contacts each strap along its whole 16 um, so a strap gets a source point every 4 um under it.
+POINT_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
 
 
 def strap_centres(block, net_name):
@@ -55,7 +57,7 @@ def main():
             if not under:
                 sys.exit(f"no {net} strap on {LAYER} under the bump at ({x}, {y})")
             for centre in under:
-                for offset in (-PAD_SIZE / 4, PAD_SIZE / 4):
+                for offset in POINT_OFFSETS:
                     points[net].append((centre, y + offset))
 
     with open(args.out, "w") as toml:

@@ -58,6 +58,7 @@ fi
 step signoff_top signoff run signoff/btr_top.toml
 step targets_top $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_top --odb $BUILD/btr_top/final.odb \
   --partition-odb $BUILD/btr_port/final.odb
+step ir_budget $PYTHON scripts/ir_budget.py --top $BUILD/signoff/btr_top --partition $BUILD/signoff/btr_port
 step flat_timing $PYTHON scripts/flat_timing.py --port-out $BUILD/signoff/btr_port --top-out $BUILD/signoff/btr_top \
   --build $OWN/flat_timing
 step scan_flush_top $PYTHON scripts/scan_flush.py --level btr_top --netlist $BUILD/btr_top/final.v \
