@@ -163,12 +163,64 @@ rest on its typical-only view and are estimates.
      - 0
      - 2,552 own
      - `r05_top_route`_
+   * - R11
+     - ``btr_port``
+     - 86.40 x 137.97 um outline, hold ECO, final
+     - +11.7
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,391.9 used (55.87%)
+     - `r07_partition_outline`_
+   * - R12
+     - ``btr_top``
+     - clock-tree trials on R9's placement (R12a to R12g)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r06_top_clock_grid`_
+   * - R13
+     - ``btr_top``
+     - grid trials on R9's placement (R13a to R13f)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r06_top_clock_grid`_
+   * - S5
+     - ``btr_port``
+     - sign-off of R11
+     - +11.7
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 11,921 die
+     - `r07_partition_outline`_
+   * - S6
+     - ``btr_port``
+     - sign-off of R11, recorded
+     - +11.7
+     - 0
+     - +4.2
+     - 
+     - 0
+     - 11,921 die
+     - `r07_partition_outline`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
 .. _r03_top_place: r03_top_place.rst
 .. _r04_partition_route: r04_partition_route.rst
 .. _r05_top_route: r05_top_route.rst
+.. _r06_top_clock_grid: r06_top_clock_grid.rst
+.. _r07_partition_outline: r07_partition_outline.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at

@@ -164,10 +164,26 @@ each strap under a pad).
      - 1.5 um at 1.0 um spacing, 5 um pitch
      - 1.55%
      - 1.59%
+   * - R13d
+     - 1.4 um, 5.4 um pitch
+     - 1.5 um at 1.0 um spacing, 5 um pitch
+     - 1.38%
+     - 1.46%
+   * - R13e
+     - 1.0 um, 5.4 um pitch
+     - 2.0 um at 1.0 um spacing, 6 um pitch
+     - 1.54%
+     - 1.52%
+   * - R13f (built)
+     - 1.6 um, 5.4 um pitch
+     - 1.5 um at 1.0 um spacing, 5 um pitch
+     - 1.27%
+     - 1.36%
 
 R13a breaks the M8 and M9 spacing rule for straps of 1 um and wider
 (1.0 um), so R13b is the legal form of it. The partitions' node is the
 worst point in every trial, and widening M7, where the current turns from
 M8 down to the partitions' M6 pins, gained more than the upper layers.
-The top's own signals use almost none of M7 (0.00% in R9's global route),
-so the wider straps cost no routing.
+Wider M8 and M9 at a wider pitch (R13e) gained nothing over R13c. The
+top's own signals use almost none of M7 (0.00% in R9's global route), so
+the wider straps cost no routing, and the rebuilt top takes R13f.

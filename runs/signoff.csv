@@ -7,19 +7,19 @@ btr_port,bench_symbols_per_cycle_port0,11.7095
 btr_port,bench_symbols_per_cycle_port1,11.7093
 btr_port,bench_symbols_per_cycle_port2,11.7098
 btr_port,bench_symbols_per_cycle_port3,11.7096
-btr_port,cell_area_um2,5599.16
-btr_port,core_area_um2,12735.6
-btr_port,die_area_um2,13244.4
+btr_port,cell_area_um2,5584.94
+btr_port,core_area_um2,11440.6
+btr_port,die_area_um2,11920.6
 btr_port,excepted_endpoints,340
 btr_port,exceptions,14
-btr_port,hold_slack_ns,1.3e-05
+btr_port,hold_slack_ns,0.004223
 btr_port,max_delays_ns,10.941
 btr_port,period_ns,0.941
-btr_port,power_mw,31.911
-btr_port,setup_slack_ns,0.005965
-btr_port,synth_cells,38514
-btr_port,timed_endpoints,15308
-btr_port,wire_length_um,140805
+btr_port,power_mw,31.2837
+btr_port,setup_slack_ns,0.011662
+btr_port,synth_cells,38714
+btr_port,timed_endpoints,15316
+btr_port,wire_length_um,142509
 btr_top,bench_cycles,8082
 btr_top,bench_steady_end_ns,3676.07
 btr_top,bench_steady_start_ns,772.149

@@ -93,6 +93,38 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 
 `build/` holds every result and is not committed.
 
+### Rebuilds
+
+Make rebuilds by content, not by file dates. Every stage depends on a stamp
+in the `.stamps` folder of its level, which holds the hash of each file that
+the stage reads (RTL, scripts, constraints and the earlier outputs) and the
+command line that it runs with, thread count and environment included. The
+stamp is rewritten only when one of these changes, so a fresh checkout or a
+touched file reruns nothing. Each output's hash is kept beside it
+(`final.odb.sha`) and the next stage reads that hash, so a stage that
+rebuilds to the same content leaves the stages after it as they are. Yosys
+gives the same netlist for a comment change, for example. Every session of
+the top loads the partition's LEF and Liberty views, so a change to them
+reruns the top from its floorplan.
+
+The thread count is fixed per stage and level in the Makefile
+(`THREADS_btr_port`, `THREADS_btr_top`), at 8 for the flow stages and 4 for
+the views and reports, which run beside other stages. Changing one reruns
+that stage and the stages after it.
+
+The levels build side by side with `make -j3`. The top is synthesized beside
+the partition's flow, the partition's views are written in one session per
+corner and mode, and the top's floorplan waits for the partition's LEF and
+Liberty views. `make signoff` builds this way, and runs the partition's
+sign-off and checks while the top is placed and routed (`JOBS`, 3 by
+default).
+
+`make -n` lists the stages whose own inputs changed, and writes their
+stamps. The stages after them show up once the earlier outputs are rebuilt
+and found to differ. The stamps hold the paths of the tools and of
+`$FLOW_HOME`, not their content, so after a tool or platform update the
+levels must be cleaned (`make clean-port clean-top`).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -122,7 +154,3 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - partition utilization 50.3% against 56%; the partition must be rebuilt
   on the 86.40 x 137.97 um outline
 - flat timing is not valid until the SPEF names match the netlists
-- A-A forwarding needs a guard of 12 cycles, so at the minimum guard the
-  second of two bursts of one ONU starts from the table as it was (see the
-  specification, ONU table)
-- the Makefile rebuilds by file dates, not content
