@@ -87,12 +87,14 @@ proc pin_centre {iterm} {
 
 proc hang_sram_clocks {pins} {
   set block [ord::get_db_block]
-  set by_macro {}
+  # A two-clock SRAM has its pins on two clocks, so the pins are grouped by macro and by their old net.
+  set groups {}
   foreach {iterm name} $pins {
-    dict lappend by_macro [[$iterm getInst] getName] $iterm $name
+    dict lappend groups [list [[$iterm getInst] getName] $name] $iterm $name
   }
   set hung {}
-  dict for {macro items} $by_macro {
+  dict for {key items} $groups {
+    lassign $key macro
     lassign $items first name
     set net [$block findNet $name]
     lassign [pin_centre $first] px py
@@ -120,6 +122,9 @@ proc hang_sram_clocks {pins} {
       }
     }
     set buffer_name "clkbuf_sram_[string map {/ _ \\ {} [ _ ] _} $macro]"
+    if {[$block findInst $buffer_name] ne "NULL"} {
+      append buffer_name "_[[$first getMTerm] getName]"
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] $buffer_name]
     $buffer setLocation [expr {int($px)}] [expr {int($py)}]
     $buffer setPlacementStatus PLACED

@@ -17,64 +17,60 @@ driven by make.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS, with a hold
-and slew ECO on the top, and `signoff run` has run in full at both levels
-(S3 partition, S4 top in `runs/`). The partition is open only on
-clock-pin slew at 4 of 3,620 pins. The top meets setup and hold at every
-corner in both modes on the partition's views, and misses port-register
-skew, the static IR drop, data-pin slew on 9 pins and clock-pin slew on
-one pin. Flat timing ran but is not valid (unannotated nets). Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
-`6694fb0` (see below); the layouts were built from the synthesis of commit
-`ae3364b`, and the freeze changes no logic. Paths that touch an SRAM rest
-on the kit's typical-only SRAM views, so those timing and power figures
-are estimates.
+The partition `btr_port` is signed off: `signoff run` gives SIGNOFF PASS
+on the layout rebuilt on the 86.40 x 137.97 um outline (run S6). Its
+utilization comes to 55.87% against 56% by our own check, so the outline
+is to be shrunk once more (see Open items). The top `btr_top` is not
+signed off. Its rebuild on the new partitions (R14, sign-off S7) meets
+setup, hold, port-register skew and clock and data slew at every corner,
+but two SRAM read clocks were hung on the MAC clock by a fault of the tree
+stage, which failed the gate-level runs, equivalence and crossings, and
+its 1.6 um M7 straps break the deck's 0.64 um limit. The tree stage is
+fixed (R15); the M7 width is not yet rebuilt.
+
+The RTL changed once after the first freeze, for the A-A live start (a
+burst of the ONU that is still running, at a guard under 12 cycles, starts
+from the loop's live phase and frequency; specification, ONU table). Both
+levels were rebuilt from the synthesis of commit `29d2d34`, which holds
+that change. Paths that touch an SRAM rest on the kit's typical-only SRAM
+views, so those timing and power figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S3, S4 bench `test=workload` |
-| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +6.0 ps (SS), hold +0.013 ps (FF) | S3 |
-| Timing, top on the partition's views | 941 ps, no miss | setup +19.4 ps (SS), hold +1.7 ps (FF), 36 of 36 items | S4 |
-| Flat timing across the levels | no miss | not valid: 175,155 drivers unannotated | own, S3 and S4 outputs |
-| Port-register skew, top | 5% of the period (47 ps) | 70 to 79 ps, 179 of 944 registers over | S4 |
-| Clock-pin slew | at most 60 ps at TT | 65.0 ps at 4 partition pins, 65.0 ps at 1 top pin | S3, S4 |
-| Data-pin slew, top | Liberty's 0.32 ns | 0.587 ns at 9 pins (SS) | S4 |
-| Partition utilization | 56% on the final routed partition | 50.3% (6,411 of 12,736 um2) | R7 |
-| Partition outline at 56% | 1.6:1 | 86.40 x 137.97 um die from R7's area (built: 91.0 x 145.5 um) | R7 |
-| Channels between partitions | at most 10 um | 9.792 um, no cell in them | R10, own |
-| SLVT share | at most 28% of cells | 7.8% partition, 0.3% top, 7.0% all levels | R7, R10, own |
-| Static IR drop, partition | at most 0.8% | 0.67% (4.7 mV) | S3 |
-| Static IR drop, top, from the bumps | at most 1.6% | 3.49% (24.4 mV) VDD, 2.57% (18 mV) VSS | S4 |
-| Power at TT, steady window | | 31.9 mW a partition, 145.9 mW the top with its four partitions | S3, S4 |
-| Coverage | 90% of lines and branches | 97.5% and 94.9% (partition), 98.2% and 96.5% (top) | S3, S4, `make ci` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | S3, S4, `make ci` |
-| Crossings, gate-level runs, equivalence | pass | pass at both levels | S3, S4 |
-| DRC, LVS, antennas | no class beyond a stock block's | pass at both levels (the kit has no antenna rules) | S3, S4 |
-| Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) on the routed netlists | own |
+| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S6 bench `test=workload` |
+| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +11.7 ps (SS), hold +4.2 ps (FF) | S6 |
+| Timing, top on the partition's views | 941 ps, no miss | setup +20.5 ps (SS), hold +8.1 ps (FF), 36 of 36 items | S7 |
+| Port-register skew, top | 5% of the period (47 ps) | 33.9 ps (SS), 18.4 ps (TT), 17.5 ps (FF) | S7 |
+| Clock-pin slew, top | at most 60 ps at TT | 43.0 ps, none over | S7 |
+| Data-pin slew, top | Liberty's 0.32 ns | 0.278 ns at SS, none over | S7 |
+| Top die area | at most 76,500 um2 | 75,847 um2 (385.344 x 196.83 um) | S7 |
+| Static IR drop, top, from the bumps | at most 1.6% | 1.27% VDD, 1.36% VSS on R9's placement with this grid (R13f); not read in S7 | R13 |
+| Channels between partitions | at most 10 um | 9.792 um, no cell in them | R14, own |
+| SLVT share | at most 28% of cells | 6.2% partition, 0.44% top, 5.66% all levels | R11, R14, own |
+| Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) | R11, R14, own |
 | Four-state reset | no control output unknown | none at either level | own |
+| Clock-pin slew, partition | at most 60 ps at TT | 22.5 ps, none over | S6 |
+| Port-register skew, partition | 5% of the period (47 ps) | 19.9 ps (SS), 18.5 ps (FF) | S6 |
+| Partition utilization | 56% on the final routed partition | 55.87% (6,391.9 of 11,440.6 um2) | R11, own |
+| Partition die area | at most 11,921 um2 | 11,921 um2 (86.40 x 137.97 um) | S6 |
+| Static IR drop, partition | at most 0.8% | 0.60% (4.21 mV) both rails | S6 |
+| Power at TT, steady window | | 31.3 mW a partition | S6 |
+| Coverage | 90% of lines and branches | 97.5% and 95.0% (partition) | S6 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (partition) | S6 |
+| Crossings, gate-level runs, equivalence, DRC, LVS | pass | pass (partition) | S6 |
 
 ## RTL freeze
 
-The RTL is frozen at commit `6694fb0`. The first full pass called for two
-RTL changes, both from sign-off, and neither changes the logic:
-
-- The gate-level runs start from random register values, and the bench's
-  assertions in `burst_ctrl`, `dispatcher`, `gearbox` and `report_buffer`
-  fired before the first reset had reached the registers (24 of 24 runs
-  failed, S1). Each check now waits for the first reset, under
-  `ifndef SYNTHESIS`.
-- Sign-off's RTL reader inferred a memory with a write clock per port
-  from three unpacked dispatch register arrays of `btr_top` and could not
-  map it (`rtl` stopped with an error). They are packed arrays now.
-
-The routed layouts of both levels were built from the synthesis of
-commit `ae3364b`. The synthesized netlists of the frozen RTL differ only in
-cell numbering and mapping, and sign-off proves the final netlists
-against the frozen RTL (`equiv`, `rtl`).
-
-The partition's routed area is 6,411 um2 (run R7), so 56% utilization
-gives a core of 84.24 x 135.81 um (11,440.6 um2) and a die of
-86.40 x 137.97 um (11,921 um2), against the 91.0 x 145.5 um die built.
+The RTL was frozen at commit `6694fb0` and changed once since, at commit
+`29d2d34`: a same-ONU burst at a guard under 12 cycles, the peak
+workload's case, started from the table as it was before the running
+burst ended, because its start values are taken before that burst's end
+values come. It now starts from the loop's live phase and frequency (review
+finding R3-1, bench case `test=returning` at guards of 4, 8, 11 and 12).
+The change was reviewed from the requirements and the plan alone (R3-2 to
+R3-6, `doc/design_review.rst`), and R3-2 stays open. The earlier changes
+after the first freeze (bench assertions that wait for the first reset,
+packed dispatch arrays) change no logic.
 
 ## Use
 
@@ -137,20 +133,19 @@ levels must be cleaned (`make clean-port clean-top`).
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | analysis and checks in Python |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | the specification, the interface, the review table and the test plan |
+| `doc/` | the specification, the interface, the review table, the test plan, the power grid, the integration notes and the hand-off manifest |
 | `runs/` | the run table and a record of each deciding run |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- the top's clock tree spreads its registers over 350 ps, so port-register
-  skew misses at every corner and hold took 8,900 buffers
-- the top's static drop from the bumps is above 1.6%, worst at the
-  partitions' supply pins; the grid over the partitions needs more straps
-  and vias
-- clock-pin slew at 4 partition pins and 1 top pin, and data-pin slew at 9
-  top pins
-- partition utilization 50.3% against 56%; the partition must be rebuilt
-  on the 86.40 x 137.97 um outline
-- flat timing is not valid until the SPEF names match the netlists
+- the top's M7 straps must be at most 0.64 um wide; the top is to be
+  rebuilt from its grid with 0.64 um straps at a 2.16 um pitch
+- the top's static drop is not yet read by sign-off on its own layout
+- flat timing has not been run on the rebuilt levels
+- partition utilization 55.87% against 56%; the next outline is
+  86.40 x 137.43 um
+- hold at the top still takes about 5,600 buffers, most of them on the ADC
+  inputs
+- review finding R3-2 (A-A across a frame start with a weak preamble)
