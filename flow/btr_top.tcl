@@ -30,8 +30,9 @@ set grid_halo {0.54 0.54}
 set strap_m5 {width 0.12 spacing 0.072 pitch 4.32 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
 # The partitions' current turns from M8 down to their M6 pins through M7, which the top's signals hardly
-# use, so M7 is wide: at 0.544 um the partitions' pins dropped 1.7%, at 1.4 um 1.4%.
-set strap_m7 {width 1.6 spacing 0.256 pitch 5.4 offset 1.0}
+# use, so M7 is dense: at 0.544 um every 5.4 um the partitions' pins dropped 1.7%, at 0.64 um every
+# 2.16 um 1.1%. The deck allows at most 0.64 um on M7.
+set strap_m7 {width 0.64 spacing 0.44 pitch 2.16 offset 1.0}
 # M8 and M9 at a 5 um pitch put three straps of each rail under every 16 um bump pad, where at 10 um a VDD
 # pad met a single M9 strap. Straps of 1 um and wider need 1 um of spacing on these layers.
 set strap_m8 {width 1.5 spacing 1.0 pitch 5.0 offset 0.5}

@@ -213,6 +213,46 @@ rest on its typical-only view and are estimates.
      - 0
      - 11,921 die
      - `r07_partition_outline`_
+   * - R14
+     - ``btr_top``
+     - rebuilt on R11, own trunk, new grid
+     - +20.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 75,847 die
+     - `r08_top_rebuild`_
+   * - S7
+     - ``btr_top``
+     - sign-off of R14 (SRAM read clocks on clk_mac)
+     - +20.5
+     - 0
+     - +8.1
+     - 
+     - M7.W.2
+     - 75,847 die
+     - `r08_top_rebuild`_
+   * - R15
+     - ``btr_top``
+     - R14 with the tree stage fixed
+     - +30.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 75,847 die
+     - `r08_top_rebuild`_
+   * - S8
+     - ``btr_top``
+     - sign-off of R15, recorded
+     - +30.3
+     - 0
+     - +3.6
+     - 
+     - M7.W.2
+     - 75,847 die
+     - `r08_top_rebuild`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -221,6 +261,7 @@ rest on its typical-only view and are estimates.
 .. _r05_top_route: r05_top_route.rst
 .. _r06_top_clock_grid: r06_top_clock_grid.rst
 .. _r07_partition_outline: r07_partition_outline.rst
+.. _r08_top_rebuild: r08_top_rebuild.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
@@ -230,10 +271,8 @@ mutants 27 of 30 and 17 of 20 at both levels.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6694fb0``. Runs R7 to R9 and S1 to S3 were
-built from the synthesis of commit ``ae3364b``; the two changes since then
-(the bench's assertions wait for the first reset, and three dispatch
-register arrays of the top are packed) change no logic, and sign-off
-proves the final netlists against the frozen RTL. The routed partition's
-area is 6,411 um2 (R7), and 56% utilization gives a die of
-86.40 x 137.97 um (core 84.24 x 135.81 um, 11,440.6 um2).
+The RTL was frozen at commit ``6694fb0`` and changed once since, at commit
+``29d2d34``, for the A-A live start (review finding R3-1). Runs R11 to R15
+and S5 to S8 are built from the synthesis of that commit. Runs R7 to R10
+and S1 to S4 were built from the synthesis of commit ``ae3364b``, whose
+logic equals that of ``6694fb0``.

@@ -174,11 +174,16 @@ each strap under a pad).
      - 2.0 um at 1.0 um spacing, 6 um pitch
      - 1.54%
      - 1.52%
-   * - R13f (built)
+   * - R13f (built in R14 and R15)
      - 1.6 um, 5.4 um pitch
      - 1.5 um at 1.0 um spacing, 5 um pitch
      - 1.27%
      - 1.36%
+   * - R13g
+     - 0.64 um, 2.16 um pitch
+     - 1.5 um at 1.0 um spacing, 5 um pitch
+     - 1.11%
+     - 1.23%
 
 R13a breaks the M8 and M9 spacing rule for straps of 1 um and wider
 (1.0 um), so R13b is the legal form of it. The partitions' node is the
@@ -186,4 +191,7 @@ worst point in every trial, and widening M7, where the current turns from
 M8 down to the partitions' M6 pins, gained more than the upper layers.
 Wider M8 and M9 at a wider pitch (R13e) gained nothing over R13c. The
 top's own signals use almost none of M7 (0.00% in R9's global route), so
-the wider straps cost no routing, and the rebuilt top takes R13f.
+the wider straps cost no routing, and the rebuilt top took R13f. Its
+sign-off (S7) then found the deck's limit of 0.64 um on the width of an M7
+strap, which R13g keeps with more straps of the same total width, at a
+lower drop.

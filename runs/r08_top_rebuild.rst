@@ -68,3 +68,74 @@ carry no minimum delay against the mean clock arrival, and the check's
 on-chip variation takes about 30 ps of that at the fast corner, where the
 strip's branch, with its 145 um wire from the band, leads the others by
 only about 10 ps.
+
+R15: the top with the SRAM clocks fixed
+=======================================
+
+R15 rebuilt the top from its tree stage with the tree stage fixed. The
+list SRAMs' read clocks now hang on the ``clk_core`` tree and their write
+clocks on the ``clk_mac`` tree. Hold took 2,582 buffers after the tree,
+2,715 after global routing and 51 in the ECO (63 endpoints under 8 ps).
+Global routing had no overflow, detailed routing ended with 0
+violations, and the flow's finish read setup +30.3 ps and hold +8.0 ps.
+
+Sign-off S8 passes every check that S7 failed on the SRAM clocks
+(gate-level runs 24 of 24, ``equiv``, ``rtl``, crossings 10 of 10), and
+reads the static drop from the bumps on the top's own layout for the
+first time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S4 (R10)
+     - S8 (R15)
+     - Limit
+   * - static drop, VDD
+     - 3.49% (24.4 mV)
+     - 1.42% (9.94 mV)
+     - 1.6%
+   * - static drop, VSS
+     - 2.57% (18.0 mV)
+     - 1.45% (10.2 mV)
+     - 1.6%
+   * - top and partition at 1.25 times the power (``scripts/ir_budget.py``)
+     - 36.4 mV, 27.8 mV
+     - 17.7 mV, 18.0 mV (PASS)
+     - 21 mV
+   * - power at TT, steady window
+     - 145.9 mW
+     - 142.0 mW
+     - 
+
+S8 read ``signoff/pending`` with the S4 rows for skew, slew and drop still
+in it, so it fails on those rows (nothing fails under them any more) and
+on DRC's M7.W.2, which the rebuilt grid removes. The rows are removed, and
+M7.W.2 is listed until the top is rebuilt with 0.64 um M7 straps.
+
+Flat timing on S6's and S8's netlists and SPEF (``scripts/flat_timing.py``,
+0 of 10 loaded drivers unannotated in each session) passes in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func, SS
+     - +11.9 (partition)
+     - +21.3 (top)
+   * - func, FF
+     - +262.7 (across)
+     - +1.2 (partition, ring)
+   * - shift, SS
+     - +4,377
+     - +21.3
+   * - shift, FF
+     - +4,520
+     - +1.2
+
+Other S8 figures: setup +30.3 ps (SS), hold +3.6 ps (FF, ``scan_in[1]``
+into a gearbox register), port-register skew 29.8 ps (SS), 15.4 ps (TT)
+and 9.4 ps (FF), clock-pin slew 39.4 ps at TT, data-pin slew 0.289 ns at
+SS. DRC found M7.W.2 again (140 markers), as expected.

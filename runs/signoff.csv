@@ -28,15 +28,16 @@ btr_top,bench_symbols_per_cycle_port0,11.7095
 btr_top,bench_symbols_per_cycle_port1,11.7093
 btr_top,bench_symbols_per_cycle_port2,11.7098
 btr_top,bench_symbols_per_cycle_port3,11.7096
-btr_top,cell_area_um2,2313.9
+btr_top,cell_area_um2,2295.21
 btr_top,core_area_um2,74594.4
 btr_top,die_area_um2,75847.3
-btr_top,excepted_endpoints,1288
+btr_top,excepted_endpoints,436
 btr_top,exceptions,22
-btr_top,hold_slack_ns,0.008119
+btr_top,hold_slack_ns,0.00364
 btr_top,max_delays_ns,10.941
 btr_top,period_ns,0.941
-btr_top,setup_slack_ns,0.020467
+btr_top,power_mw,142.036
+btr_top,setup_slack_ns,0.030271
 btr_top,synth_cells,11935
 btr_top,timed_endpoints,12464
-btr_top,wire_length_um,142025
+btr_top,wire_length_um,141789

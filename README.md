@@ -21,12 +21,15 @@ The partition `btr_port` is signed off: `signoff run` gives SIGNOFF PASS
 on the layout rebuilt on the 86.40 x 137.97 um outline (run S6). Its
 utilization comes to 55.87% against 56% by our own check, so the outline
 is to be shrunk once more (see Open items). The top `btr_top` is not
-signed off. Its rebuild on the new partitions (R14, sign-off S7) meets
-setup, hold, port-register skew and clock and data slew at every corner,
-but two SRAM read clocks were hung on the MAC clock by a fault of the tree
-stage, which failed the gate-level runs, equivalence and crossings, and
-its 1.6 um M7 straps break the deck's 0.64 um limit. The tree stage is
-fixed (R15); the M7 width is not yet rebuilt.
+signed off. Its rebuild on the new partitions (R15, sign-off S8) passes
+timing, port-register skew, clock and data slew, the static drop from the
+bumps (1.42% VDD, 1.45% VSS against 1.6%), crossings, equivalence and the
+gate-level runs, and flat timing across the levels passes in both modes.
+DRC breaks M7.W.2: its 1.6 um M7 straps exceed the deck's 0.64 um. The
+flow now sets 0.64 um straps at a 2.16 um pitch (1.1% to 1.2% in a trial
+on the earlier placement, R13g), and the top is still to be rebuilt with
+them. The figures below come from commit `904080d` (S8 ran on the
+top built by it); the M7 change came after.
 
 The RTL changed once after the first freeze, for the A-A live start (a
 burst of the ONU that is still running, at a guard under 12 cycles, starts
@@ -39,12 +42,16 @@ views, so those timing and power figures are estimates.
 |---|---|---|---|
 | Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S6 bench `test=workload` |
 | Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +11.7 ps (SS), hold +4.2 ps (FF) | S6 |
-| Timing, top on the partition's views | 941 ps, no miss | setup +20.5 ps (SS), hold +8.1 ps (FF), 36 of 36 items | S7 |
-| Port-register skew, top | 5% of the period (47 ps) | 33.9 ps (SS), 18.4 ps (TT), 17.5 ps (FF) | S7 |
-| Clock-pin slew, top | at most 60 ps at TT | 43.0 ps, none over | S7 |
-| Data-pin slew, top | Liberty's 0.32 ns | 0.278 ns at SS, none over | S7 |
-| Top die area | at most 76,500 um2 | 75,847 um2 (385.344 x 196.83 um) | S7 |
-| Static IR drop, top, from the bumps | at most 1.6% | 1.27% VDD, 1.36% VSS on R9's placement with this grid (R13f); not read in S7 | R13 |
+| Timing, top on the partition's views | 941 ps, no miss | setup +30.3 ps (SS), hold +3.6 ps (FF), 36 of 36 items | S8 |
+| Flat timing across the levels | no miss | setup +11.9 ps (SS), hold +1.2 ps (FF), both modes, 0 drivers unannotated | own, S6 and S8 outputs |
+| Port-register skew, top | 5% of the period (47 ps) | 29.8 ps (SS), 15.4 ps (TT), 9.4 ps (FF), none over | S8 |
+| Clock-pin slew, top | at most 60 ps at TT | 39.4 ps, none over | S8 |
+| Data-pin slew, top | Liberty's 0.32 ns | 0.289 ns at SS, none over | S8 |
+| Top die area | at most 76,500 um2 | 75,847 um2 (385.344 x 196.83 um) | S8 |
+| Static IR drop, top, from the bumps | at most 1.6% | 1.42% (9.94 mV) VDD, 1.45% (10.2 mV) VSS | S8 |
+| Top and partition drop at 1.25 times the power | at most 21 mV | 17.7 mV VDD, 18.0 mV VSS (top 9.94 and 10.16 mV plus partition 4.21 mV, times 1.25) | own, S6 and S8 |
+| DRC, top | no class beyond a stock block's | M7.W.2, 140 markers (M7 straps of 1.6 um) | S8 |
+| Gate-level runs, crossings, equivalence, LVS, top | pass | pass | S8 |
 | Channels between partitions | at most 10 um | 9.792 um, no cell in them | R14, own |
 | SLVT share | at most 28% of cells | 6.2% partition, 0.44% top, 5.66% all levels | R11, R14, own |
 | Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) | R11, R14, own |
@@ -54,7 +61,7 @@ views, so those timing and power figures are estimates.
 | Partition utilization | 56% on the final routed partition | 55.87% (6,391.9 of 11,440.6 um2) | R11, own |
 | Partition die area | at most 11,921 um2 | 11,921 um2 (86.40 x 137.97 um) | S6 |
 | Static IR drop, partition | at most 0.8% | 0.60% (4.21 mV) both rails | S6 |
-| Power at TT, steady window | | 31.3 mW a partition | S6 |
+| Power at TT, steady window | | 31.3 mW a partition, 142.0 mW the top with its four partitions | S6, S8 |
 | Coverage | 90% of lines and branches | 97.5% and 95.0% (partition) | S6 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (partition) | S6 |
 | Crossings, gate-level runs, equivalence, DRC, LVS | pass | pass (partition) | S6 |
@@ -138,14 +145,13 @@ levels must be cleaned (`make clean-port clean-top`).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss stands in `signoff/pending` with its figure:
 
-- the top's M7 straps must be at most 0.64 um wide; the top is to be
-  rebuilt from its grid with 0.64 um straps at a 2.16 um pitch
-- the top's static drop is not yet read by sign-off on its own layout
-- flat timing has not been run on the rebuilt levels
+- DRC M7.W.2 at the top: the top is to be rebuilt with the 0.64 um M7
+  straps that the flow now sets
 - partition utilization 55.87% against 56%; the next outline is
   86.40 x 137.43 um
-- hold at the top still takes about 5,600 buffers, most of them on the ADC
-  inputs
+- hold at the top still takes about 5,300 buffers, most of them on the ADC
+  inputs, which carry no minimum input delay (runs R12 and R14)
 - review finding R3-2 (A-A across a frame start with a weak preamble)
+- the release run of `make signoff` from a clean checkout has not been made
