@@ -279,3 +279,4 @@ clean-top:
 	rm -rf $(TOP)
 
 include ci.mk
+include eco.mk

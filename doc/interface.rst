@@ -457,6 +457,17 @@ Requests that meet
        two words before its own first word, if the first burst's line
        reached ``LOCK_LINE``, and otherwise from the table or forwarded
        value
+   * - A weak return (line below ``LOCK_LINE``) from the table, in the same
+       frame or a later one
+     - ``theta`` starts at the stored phase plus the frame reference at the
+       burst's first word. The frame reference runs on across frame starts
+       at the nominal symbol rate, so a loop-timed ONU starts within 1/8
+       symbol of its true phase (release 1.0 restarted it at every frame
+       start, see the plan, Frame reference)
+   * - A-A across a frame start
+     - as A-A in one frame. The handed-on phase is taken against the
+       running burst's frame reference and added to the new burst's, both
+       read from the one reference that runs on
    * - A-B-A, an ONU returns after one other burst
      - the return starts from the first burst's end values if that burst
        locked, and at most two start values are forwarded

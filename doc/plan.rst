@@ -18,6 +18,10 @@ We take the upstream line rate as 12.4416 GBd and the ADC rate as
 25.5 GS/s, so a port carries 11.7097 symbols per core cycle on average and
 never more than 12. One symbol lasts 2.04958 samples.
 
+This text describes release 1.1. Its one functional change from release
+1.0 is the frame reference (see `Frame reference`_), and each section that
+it touches says what release 1.0 did.
+
 Levels, clocks and modes
 ========================
 
@@ -509,7 +513,8 @@ until that cycle.
   ``start_phase`` and ``start_freq`` (see `ONU table`_).
 - The Mueller-Muller history is cleared, and the filter holds its start
   values until the error of the burst's first word arrives.
-- ``ref`` is loaded with ``start_ref`` and advances by ``F_FRAC`` a word.
+- ``ref`` is loaded with the 24-bit ``start_ref`` and advances by ``F_REF``
+  a word (see `Frame reference`_).
 
 The end values are taken when the burst's last word is at the
 interpolator input, because the next burst can load the loop before the
@@ -541,8 +546,12 @@ listed here once.
 
    * - Quantity
      - Format or value
-   * - ``theta``, ``inc``, ``ref``, table phase
+   * - ``theta``, ``inc``, table phase
      - U0.16 of a symbol
+   * - ``ref``, ``start_ref``
+     - U0.24 of a symbol, of which the upper 16 bits are used
+   * - ``F_REF``
+     - 11,907,481 (46513 and 153/256 of an LSB of U0.16)
    * - ``delta``
      - 17-bit unsigned, 1 to 65536
    * - ``F_FRAC``
@@ -696,13 +705,12 @@ ONU table
 ---------
 
 The table holds one 32-bit word per ONU-ID, with the locked frequency in
-bits 15:0 and the phase relative to the frame reference in bits 31:16. The
-frame reference ``ref`` is a 16-bit accumulator that restarts at 0 on frame
-cycle 0 and adds ``F_FRAC`` every cycle, so it is the phase that a symbol
-clock at nominal rate and in phase with frame cycle 0 would have. The
-``ref`` of a burst is its value at the burst's first word. An ONU that is
-ranged to the frame keeps its phase against ``ref`` from one burst to the
-next, so a burst whose preamble is too weak starts from the stored phase.
+bits 15:0 and the phase relative to the frame reference ``ref`` in bits
+31:16 (see `Frame reference`_). The ``ref`` of a burst is its value at the
+burst's first word. An ONU is loop-timed to the downstream, so it keeps its
+phase against ``ref`` from one burst to the next, in the same frame or a
+later one, and a burst whose preamble is too weak starts from the stored
+phase.
 
 The table is single-port. It is read when a burst is dispatched and
 written when a locked burst ends, never in the same cycle. A dispatch that
@@ -750,6 +758,266 @@ the running burst's last errors. We apply the half that is known:
 - A running burst that passed ``LOCK_LINE`` hands on its live values even
   if it then ends with an error mean above ``LOCK_ERR``. Being unlocked, it
   still writes nothing to the table.
+
+Frame reference
+---------------
+
+The frame reference ``ref`` is the phase that a symbol clock at exactly
+the nominal rate would have, so that the phase of a loop-timed ONU against
+it holds across bursts and frames. It is a 24-bit accumulator (U0.24 of a
+symbol) that adds ``F_REF`` every core cycle. ``F_REF`` is the part above
+11 of 124416/10625 symbols per cycle, rounded to 2^-24 (11,907,481, held as
+46513 above 8 bits of 153). In frame cycle ``c`` of the first frame after a
+core reset ``ref`` is ``c * F_REF`` modulo 2^24: it is loaded with zero by
+the edge that restarts the frame counter and then runs on, whatever the
+later frames' lengths. A burst's ``start_ref`` is the full 24-bit value at
+its first word, and the loop's own ``ref`` advances from it by ``F_REF`` a
+word. The start phase, end phase and live phase use the upper 16 bits.
+
+The table phase rests on loop timing. The core clock and the ADC clock
+are taken from the OLT's reference, from which the downstream and so every
+ONU's upstream symbol clock are derived, so over many frames an ONU runs
+at exactly the nominal rate against ``ref``. The loop's range of +-100 ppm
+(see `Frequency offset and drift`_) serves tracking within a burst. An ONU
+that is off by 1e-9 or more over the time between two of its bursts moves
+by 1.6e-3 symbol a frame or more against ``ref``, and a table phase does
+not hold it for long: at 0.1 ppm it is 0.16 symbol off after one frame.
+
+Release 1.0 restarted a 16-bit ``ref`` at 0 on every frame cycle 0 and
+added ``F_FRAC`` (46514) a cycle. A frame is 132,812 or 132,813 cycles,
+so a table phase taken in one frame was off in the next by the frame's
+length times the true rate modulo one symbol (0.145 symbol), and the
+rounding of ``F_FRAC`` (0.40 of an LSB a cycle) added up to 0.8 symbol
+between two places in a frame. A live value handed on across a frame
+start was off by the ending frame's length times ``F_FRAC`` modulo 2^16
+(0.040 symbol after 132,812 cycles and 0.330 after 132,813).
+
+Bound on the start phase
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A weak return cannot correct its start phase before its payload. The
+Mueller-Muller detector gives no error on the alternating preamble, and at
+the amplitude of a weak preamble (6 LSB) the payload's errors move
+``theta`` by less than 0.001 symbol a word. The start phase error is
+therefore the sampling error of the first payload bits. We allow the
+model's channel (Gaussian low-pass at 0.65 baud) to lose at most 0.5 dB
+of worst-case eye opening, which 1/8 symbol meets (0.36 dB) and 3/16 does
+not (0.92 dB). The bound on the start phase error is therefore 1/8 symbol
+(8192 LSB of U0.16). The table below is made by
+``python3 start_phase.py --bound`` in ``model/``: the worst of eight weak returns
+still carries its start error at the first payload word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start error (symbol)
+     - Eye opening
+     - Eye loss (dB)
+     - Worst error at payload
+   * - 0.0000
+     - 0.972
+     - 0.00
+     - 0.005
+   * - 0.0625
+     - 0.962
+     - 0.08
+     - 0.063
+   * - 0.1250
+     - 0.932
+     - 0.36
+     - 0.126
+   * - 0.1875
+     - 0.874
+     - 0.92
+     - 0.191
+   * - 0.2500
+     - 0.780
+     - 1.91
+     - 0.250
+
+The 1/8 symbol covers the ONU's wander, the end error of the locked burst
+(within 0.008 symbol in the table below) and the reference's own error.
+We keep the reference's own error below 1/64 symbol for a return up to 64
+frames (8 ms) later, that is 1.2e-4 of an LSB of U0.16 a cycle. Rounding
+the rate to 2^-24 leaves 8.5e-5 (0.011 symbol in 64 frames), while 2^-23
+leaves 3.8e-3 and 2^-16 leaves 0.40, so 24 bits is the narrowest width that
+meets it. The error keeps growing by 1.7e-4 symbol a frame, so a return
+more than 680 frames (85 ms) after its table write is outside the 1/8
+symbol bound even for a loop-timed ONU, and such an ONU needs a preamble
+that passes ``LOCK_LINE``.
+
+We compared these forms of the change by the cells that they give
+``burst_ctrl``, counted by Yosys after a flat synthesis to two-input gates
+and flip-flops (release 1.0: 370 flip-flops and 1,021 gates). The variant
+sources were written for this count only and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Flip-flops
+     - Gates
+     - Error of the reference
+   * - 16-bit ``ref`` running on across frame starts
+     - 370
+     - 987
+     - 0.185 symbol in one frame, fails the bound
+   * - 16-bit ``ref`` with an exact rate (a modulo-10625 remainder adds
+       one to the step when it wraps)
+     - 385
+     - 1,059
+     - none
+   * - 24-bit ``ref`` running on (chosen)
+     - 387
+     - 1,031
+     - 0.011 symbol in 64 frames
+
+A correction at each frame start by the ending frame's length would need
+that length and a multiplier by ``F_FRAC``, and it would keep the rounding
+of ``F_FRAC``, so we did not count it. The chosen form has the fewest
+cells of the forms that meet the bound. The loop's own ``ref`` in
+``timing_loop`` gets the same 8 bits of fraction, and the loop latency
+and the one-cycle add of ``theta`` are unchanged.
+
+Start phase error of weak returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the start phase error against the true phase of a loop-timed
+ONU (a symbol clock at exactly 12.4416 GBd, continuous across frames) with
+the model and its channel. A locked burst of 200 words at frame cycle
+1,000 is followed by a weak return of 80 words from the table, one to
+three frames later at the same frame cycle and one frame later at frame
+cycle 67,000. Two more rows repeat the one-frame return for an ONU that is
+0.01 and 0.1 ppm fast. The A-A rows hand on across a frame start: the
+locked burst ends 3 cycles before it, and the weak return follows at the
+given guard, from the live values up to a guard of 11 and from the
+forwarded end values at 12. Frames alternate in length. Errors are in
+symbols, at the return's first word and at its first payload word. The
+table is made by ``python3 start_phase.py`` in ``model/`` (seed 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames crossed (cycles)
+     - 1.0 at start
+     - 1.0 at payload
+     - 1.1 at start
+     - 1.1 at payload
+   * - table, 1 later
+     - 132,812
+     - -0.143
+     - -0.149
+     - +0.003
+     - +0.005
+   * - table, 2 later
+     - 132,812 + 132,813
+     - +0.002
+     - +0.004
+     - +0.003
+     - +0.005
+   * - table, 3 later
+     - 132,812 + 132,813 + 132,812
+     - -0.143
+     - -0.144
+     - +0.003
+     - +0.003
+   * - table, 1 later at cycle 67,000
+     - 132,812
+     - +0.262
+     - +0.263
+     - +0.003
+     - +0.005
+   * - table, 1 later
+     - 132,813
+     - +0.147
+     - +0.143
+     - +0.003
+     - +0.002
+   * - table, 2 later
+     - 132,813 + 132,812
+     - +0.002
+     - +0.004
+     - +0.003
+     - +0.005
+   * - table, 3 later
+     - 132,813 + 132,812 + 132,813
+     - +0.147
+     - +0.144
+     - +0.003
+     - +0.003
+   * - table, 1 later at cycle 67,000
+     - 132,813
+     - -0.448
+     - -0.449
+     - +0.003
+     - +0.007
+   * - table, 1 later, ONU 0.01 ppm fast
+     - 132,812
+     - -0.158
+     - -0.160
+     - -0.012
+     - -0.014
+   * - table, 1 later, ONU 0.1 ppm fast
+     - 132,812
+     - -0.299
+     - -0.308
+     - -0.153
+     - -0.154
+   * - A-A guard 4 (live)
+     - 132,812
+     - +0.036
+     - +0.037
+     - -0.004
+     - -0.005
+   * - A-A guard 8 (live)
+     - 132,812
+     - +0.034
+     - +0.034
+     - -0.006
+     - -0.008
+   * - A-A guard 11 (live)
+     - 132,812
+     - +0.034
+     - +0.037
+     - -0.006
+     - -0.003
+   * - A-A guard 12 (forward)
+     - 132,812
+     - +0.039
+     - +0.032
+     - -0.001
+     - -0.004
+   * - A-A guard 4 (live)
+     - 132,813
+     - +0.328
+     - +0.327
+     - -0.002
+     - -0.005
+   * - A-A guard 8 (live)
+     - 132,813
+     - +0.330
+     - +0.328
+     - +0.000
+     - +0.001
+   * - A-A guard 11 (live)
+     - 132,813
+     - +0.332
+     - +0.326
+     - +0.002
+     - +0.001
+   * - A-A guard 12 (forward)
+     - 132,813
+     - +0.327
+     - +0.327
+     - -0.003
+     - +0.000
+
+Release 1.1 keeps every row of a loop-timed ONU within 0.008 symbol, the
+end error of the locked burst. Release 1.0 misses the 1/8 symbol bound in
+the rows that cross an odd number of frames, in the rows at another frame
+cycle and in every hand-on across a 132,813-cycle frame. The two rows of an
+ONU that is not loop-timed show the limit stated above.
 
 Report word
 -----------

@@ -22,14 +22,14 @@ def fail(message):
     return 1
 
 
-def sources(level):
-    design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+def sources(design_file):
+    design = json.loads(design_file.read_text())
     macros = [f"sim/macros/{name}.v" for name in design["macros"] if (ROOT / "sim" / "macros" / f"{name}.v").exists()]
     return design["files"] + macros + CELLS + [BENCH]
 
 
-def rtl_outputs(level):
-    text = (ROOT / "rtl" / f"{level}.sv").read_text()
+def rtl_outputs(rtl, level):
+    text = (rtl / f"{level}.sv").read_text()
     return re.findall(r"^\s*output\s+logic\s*(?:\[[^\]]*\]\s*)?(\w+)", text, re.MULTILINE)
 
 
@@ -37,10 +37,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["btr_port", "btr_top"])
     parser.add_argument("--build", type=pathlib.Path)
+    parser.add_argument("--design", type=pathlib.Path, help="design file, default designs/LEVEL.json")
+    parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"),
+                        help="folder of the RTL whose ports are probed, default rtl")
     parser.add_argument("--inject-x", action="store_true",
                         help="set one reset state register to X after reset, to see the check fail")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
+    design_file = ROOT / (args.design or pathlib.Path("designs") / f"{args.level}.json")
+    rtl = ROOT / args.rtl
 
     build = (args.build or ROOT / "build" / "dev_reset" / args.level).resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -50,7 +55,7 @@ def main():
     # BUILD
     started = time.monotonic()
     command = ["iverilog", "-g2012", "-s", "reset_x_tb", "-P", f"reset_x_tb.TOP={int(args.level == 'btr_top')}",
-               "-o", str(image)] + sources(args.level)
+               "-o", str(image)] + sources(design_file)
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
     except FileNotFoundError:
@@ -86,20 +91,20 @@ def main():
         if line.startswith("PROBE "):
             _, name, domain, rule, width = line.split()
             probes[name] = {"domain": domain, "rule": rule, "width": int(width)}
-    outputs = rtl_outputs(args.level)
+    outputs = rtl_outputs(rtl, args.level)
     if args.level == "btr_top":
-        outputs += [f"u_port{port}.{name}" for port in range(4) for name in rtl_outputs("btr_port")
+        outputs += [f"u_port{port}.{name}" for port in range(4) for name in rtl_outputs(rtl, "btr_port")
                     if name != "scan_out"]
     missing = [name for name in outputs if name not in probes]
     unknown_names = [name for name in probes if name not in outputs]
     if not outputs:
-        return fail(f"no output ports found in rtl/{args.level}.sv")
+        return fail(f"no output ports found in {args.rtl}/{args.level}.sv")
     if missing or unknown_names:
         return fail(f"probes do not match the ports of {args.level}: missing {missing}, extra {unknown_names}")
 
     control = [name for name in probes if probes[name]["rule"] == "always"]
     data = [name for name in probes if probes[name]["rule"] != "always"]
-    print(f"{args.level}: {len(outputs)} outputs from rtl/{args.level}.sv"
+    print(f"{args.level}: {len(outputs)} outputs from {args.rtl}/{args.level}.sv"
           + (" and the partition pins in it" if args.level == "btr_top" else ""))
     for domain in ("core", "mac", "ring"):
         names = [name for name in control if probes[name]["domain"] == domain]
