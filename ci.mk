@@ -1,12 +1,13 @@
 # CI
 # The test command of the README. The bench runs with mutants and coverage at both levels, the partition goes
-# through global placement with its floorplan check, and each level gets its early sign-off run.
+# through global placement with its floorplan check, and each level gets its early sign-off run. The release
+# 1.1 ECO's bench runs on the patched copy at both levels.
 CI_BUILD := $(BUILD)/ci
 CI_PORT := $(CI_BUILD)/btr_port
 
-.PHONY: ci ci-tests ci-bench-port ci-bench-top ci-early
+.PHONY: ci ci-tests ci-bench-port ci-bench-top ci-bench-port-eco ci-bench-top-eco ci-early
 
-ci: ci-tests ci-bench-port ci-bench-top ci-early
+ci: ci-tests ci-bench-port ci-bench-top ci-bench-port-eco ci-bench-top-eco ci-early
 	@echo "ci: every step passed"
 
 ci-tests:
@@ -19,6 +20,12 @@ ci-bench-port: sram-views
 
 ci-bench-top: sram-views
 	signoff run signoff/btr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff_top
+
+ci-bench-port-eco: eco-src sram-views
+	signoff run signoff/btr_port_eco.toml --only lock,design,bench --out $(CI_BUILD)/signoff_port_eco
+
+ci-bench-top-eco: eco-src sram-views
+	signoff run signoff/btr_top_eco.toml --only lock,design,bench --out $(CI_BUILD)/signoff_top_eco
 
 # The top's early run reads the partition's abstract, written here from its global placement.
 ci-early: ci-flow sram-views

@@ -86,6 +86,22 @@ def ref(frame_cycle):
     return (frame_cycle * F_FRAC) % PHASE_ONE
 
 
+# RELEASE 1.1 FRAME REFERENCE
+# The reference never restarts at a frame start. It is zero at frame cycle 0 of the first frame
+# after a core reset (the anchor) and adds 124416/10625 - 11 symbols a cycle, held to 2^-24 of a
+# symbol as a 16-bit integer part and an 8-bit fraction.
+F_REF = 46513
+F_REF_FRACTION = 153
+REF_STEP = F_REF << 8 | F_REF_FRACTION
+REF_ONE = 1 << 24
+
+
+def running_ref(cycles):
+    """Release 1.1 reference ``cycles`` core cycles after the anchor: (integer part, fraction)."""
+    value = (cycles * REF_STEP) % REF_ONE
+    return value >> 8, value & 0xFF
+
+
 # ESTIMATOR
 
 # The line sits at exp(-j 2 pi m / T) = (-1)^m exp(j beta m) with beta = pi - 2 pi / T, which
@@ -203,14 +219,17 @@ def mm_error(soft, count, previous):
 
 def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, start_ref=0,
                   kp=KP_DEFAULT, ki=KI_DEFAULT, lock_line=LOCK_LINE_DEFAULT, lock_err=LOCK_ERR_DEFAULT,
-                  estimate_values=None):
+                  estimate_values=None, start_ref_fraction=None):
     """Run one burst through estimator, interpolator and loop.
 
     ``words`` holds the word before the burst, the burst's words, and at
     least one word after it, each a 168-bit int with sample 0 in bits 6:0.
     Phases are U0.16 ints and start_freq a 16-bit two's complement value
     (negative ints are accepted). ``estimate_values`` replaces the
-    estimator's (est_phase, est_line) when given.
+    estimator's (est_phase, est_line) when given. With
+    ``start_ref_fraction`` (release 1.1) the loop's reference is the 24-bit
+    value start_ref.start_ref_fraction and advances by REF_STEP a word;
+    without it, start_ref advances by F_FRAC a word (release 1.0).
 
     Returns (syms, end): syms is a list of (count, data) per burst word,
     data holding lane k in bits 5k+4:5k; end is a dict with est_phase,
@@ -229,6 +248,12 @@ def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, s
     if estimate_values is None:
         estimate_values = estimate(burst)
     est_phase, est_line = estimate_values
+    if start_ref_fraction is None:
+        def reference(word):
+            return (start_ref + word * F_FRAC) % PHASE_ONE
+    else:
+        def reference(word):
+            return ((start_ref << 8 | start_ref_fraction) + word * REF_STEP) % REF_ONE >> 8
     if est_line >= lock_line:
         theta = est_phase
     else:
@@ -261,7 +286,7 @@ def process_burst(words, sample_bits=SAMPLE_BITS, start_freq=0, start_phase=0, s
             syms.append((count, pack_soft(soft)))
             thetas.append(theta)
         if n >= length - 1:
-            live.append((signed(freq, 16), (theta - start_ref - n * F_FRAC) % PHASE_ONE))
+            live.append((signed(freq, 16), (theta - reference(n)) % PHASE_ONE))
         theta = total % PHASE_ONE
     err = sum(abs(e) for e in errors[-ERR_WORDS:]) >> 4
     end = {
@@ -291,7 +316,7 @@ def report_word(onu_id, end, late=False):
 
 
 def run_port(bursts, adc, sample_bits=SAMPLE_BITS, kp=KP_DEFAULT, ki=KI_DEFAULT,
-             lock_line=LOCK_LINE_DEFAULT, lock_err=LOCK_ERR_DEFAULT, table=None):
+             lock_line=LOCK_LINE_DEFAULT, lock_err=LOCK_ERR_DEFAULT, table=None, since_anchor=None, carry=None):
     """All bursts of one port in one frame, with the ONU table.
 
     ``bursts`` is a list of (onu_id, start, length) in start order, ``adc``
@@ -306,14 +331,27 @@ def run_port(bursts, adc, sample_bits=SAMPLE_BITS, kp=KP_DEFAULT, ki=KI_DEFAULT,
     TAKE_LEAD words before its own first word, if that burst's line reached
     lock_line. Returns one dict per burst with onu_id, start, length, syms,
     end, start (freq, phase, ref) and report.
+
+    Release 1.0 restarts the reference at every frame cycle 0, and each call
+    stands alone. For release 1.1, ``since_anchor`` is the number of core
+    cycles from the reference's anchor to this frame's cycle 0, and
+    ``carry`` (a dict, updated in place) keeps the port's last burst and its
+    table writes in flight from one frame to the next, so that a return
+    just after a frame start takes live or forwarded values as it would
+    inside a frame. Start a new dict after a core reset.
     """
     if table is None:
         table = {}
+    running = since_anchor is not None
+    base = since_anchor if running else 0
+    if carry is None or not running:
+        carry = {}
+    pending = carry.setdefault("pending", [])
+    previous = carry.get("previous")
     results = []
-    pending = []
-    previous = None
     for onu_id, start, length in bursts:
-        take_cycle = start + EST_LATENCY
+        first = base + start
+        take_cycle = first + EST_LATENCY
         for ready_cycle, written_id, values in list(pending):
             if ready_cycle + FORWARD_GAP <= take_cycle:
                 table[written_id] = values
@@ -323,20 +361,27 @@ def run_port(bursts, adc, sample_bits=SAMPLE_BITS, kp=KP_DEFAULT, ki=KI_DEFAULT,
             last_word, end_cycle, previous_id, previous_end = previous
             if (previous_id == onu_id and end_cycle + FORWARD_GAP > take_cycle
                     and previous_end["line"] >= lock_line):
-                freq, phase = previous_end["live"][start - TAKE_LEAD - last_word]
-        start_ref = ref(start)
+                freq, phase = previous_end["live"][first - TAKE_LEAD - last_word]
+        if running:
+            start_ref, fraction = running_ref(first)
+        else:
+            start_ref, fraction = ref(start), None
         words = [adc[c] for c in range(start - 1, start + length + 1)]
-        syms, end = process_burst(words, sample_bits, freq, phase, start_ref, kp, ki, lock_line, lock_err)
-        end_cycle = start + length - 1 + DELAY_LINE + END_LATENCY
+        syms, end = process_burst(words, sample_bits, freq, phase, start_ref, kp, ki, lock_line, lock_err,
+                                  start_ref_fraction=fraction)
+        end_cycle = first + length - 1 + DELAY_LINE + END_LATENCY
         if end["locked"]:
             pending.append((end_cycle, onu_id, (end["freq"], end["phase"])))
-        previous = (start + length - 1, end_cycle, onu_id, end)
+        previous = (first + length - 1, end_cycle, onu_id, end)
         results.append({
             "onu_id": onu_id, "start": start, "length": length, "syms": syms, "end": end,
             "start_values": (freq, phase, start_ref), "report": report_word(onu_id, end),
         })
-    for ready_cycle, written_id, values in pending:
-        table[written_id] = values
+    if running:
+        carry["previous"] = previous
+    else:
+        for ready_cycle, written_id, values in pending:
+            table[written_id] = values
     return results
 
 

@@ -1,3 +1,4 @@
+import fractions
 import random
 
 import pytest
@@ -114,6 +115,64 @@ def test_ref_accumulates_f_frac():
     assert model.ref(0) == 0
     assert model.ref(1) == model.F_FRAC
     assert model.ref(3) == (3 * model.F_FRAC) % model.PHASE_ONE
+
+
+def test_running_ref_adds_f_ref_to_two_to_the_minus_24():
+    assert model.running_ref(0) == (0, 0)
+    assert model.running_ref(1) == (model.F_REF, model.F_REF_FRACTION)
+    assert model.running_ref(2) == ((2 * model.F_REF + 1) % model.PHASE_ONE, 2 * model.F_REF_FRACTION - 256)
+    exact = fractions.Fraction(124416, 10625) - 11
+    assert abs(model.REF_STEP / model.REF_ONE - exact) < 2 ** -24
+    for cycles in (132812, 265625, 398438, 1 << 20):
+        integer, fraction = model.running_ref(cycles)
+        assert (integer << 8 | fraction) == (cycles * model.REF_STEP) % model.REF_ONE
+
+
+LOOP_TIMED = fractions.Fraction(124416, 10625)
+
+
+@pytest.mark.parametrize("frames", [[132812], [132813], [132813, 132813], [132812, 132813, 132813]])
+def test_running_reference_keeps_a_table_phase_across_frames(frames):
+    phase = 0.37
+    distance = sum(frames)
+    later = float((fractions.Fraction(phase) + distance * LOOP_TIMED) % 1)
+    locked = channel.Burst(100, 160, phase, seed=3)
+    weak = channel.Burst(100, 120, later, amplitude=6.0, seed=4)
+    first_frame = channel.stream(300, [locked], seed=5)
+    last_frame = channel.stream(300, [weak], seed=6)
+
+    table, carry = {}, {}
+    first, = model.run_port([(7, 100, 160)], first_frame, table=table, since_anchor=0, carry=carry)
+    again, = model.run_port([(7, 100, 120)], last_frame, table=table, since_anchor=distance, carry=carry)
+    assert first["end"]["locked"]
+    assert again["end"]["line"] < model.LOCK_LINE_DEFAULT
+    assert abs(phase_error(again["end"]["theta0"], later)) < 0.03
+
+    # release 1.0 restarts the reference at each frame, which loses the frames' share of a symbol
+    table = {}
+    model.run_port([(7, 100, 160)], first_frame, table=table)
+    restarted, = model.run_port([(7, 100, 120)], last_frame, table=table)
+    assert abs(phase_error(restarted["end"]["theta0"], later)) > 0.1
+
+
+@pytest.mark.parametrize("guard, live", [(4, True), (8, True), (11, True), (12, False)])
+def test_a_a_across_a_frame_start_hands_on_the_running_phase(guard, live):
+    phase = 0.81
+    frame_start = 100 + 160 + guard - 5
+    later = float((fractions.Fraction(phase) + (frame_start + 5 - 100) * LOOP_TIMED) % 1)
+    running = channel.Burst(100, 160, phase, seed=7)
+    weak = channel.Burst(5, 100, later, amplitude=6.0, seed=8)
+
+    carry = {}
+    first, = model.run_port([(9, 100, 160)], channel.stream(300, [running], seed=9), since_anchor=1000,
+                            carry=carry)
+    again, = model.run_port([(9, 5, 100)], channel.stream(200, [weak], seed=10), since_anchor=1000 + frame_start,
+                            carry=carry)
+    assert first["end"]["locked"]
+    handed = first["end"]["live"][guard - 1] if live else (first["end"]["freq"], first["end"]["phase"])
+    assert again["start_values"][:2] == handed
+    assert again["start_values"][2] == model.running_ref(1000 + frame_start + 5)[0]
+    assert abs(phase_error(again["end"]["theta0"], later)) < 0.03
 
 
 def test_port_table_uses_newest_locked_values():

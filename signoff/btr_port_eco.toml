@@ -1,0 +1,61 @@
+include = "signoff/btr_port_eco.limits.toml"
+design = "designs/btr_port_eco.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis, and the RTL ties the scan outputs low"
+
+# MACROS
+# The SRAMs are read from copies of the kit's views without internal power, because power.macro_mw
+# gives each one's whole load.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["build/eco/src/sim/macros/fakeregfile_32x46.v"]
+lib = { slow = "build/sram_views/fakeregfile_32x46.lib", typical = "build/sram_views/fakeregfile_32x46.lib", fast = "build/sram_views/fakeregfile_32x46.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/sim/macros/fakeram7_256x32.v"]
+lib = { slow = "build/sram_views/fakeram7_256x32.lib", typical = "build/sram_views/fakeram7_256x32.lib", fast = "build/sram_views/fakeram7_256x32.lib" }
+
+# The partition is tested where it stands by the top's bench, which also builds the top's SRAMs.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/eco/src/sim/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/sram_views/fakeregfile_128x64.lib", typical = "build/sram_views/fakeregfile_128x64.lib", fast = "build/sram_views/fakeregfile_128x64.lib" }
+
+# CROSSINGS
+# The ring node's request and acknowledge are levels, each taken into the other domain by two flops.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack_level_reg", "u_ring.request_level_reg"]
+reason = "request and acknowledge levels of the ring node's handshake between clk_ring and clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.stage1_reg", "u_ring_reset_core.stage1_reg"]
+modes = ["func"]
+reason = "the ring reset is asynchronous at the pin and is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset_ring.stage1_reg"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and is released through a synchronizer in each domain"
+
+# The access words are held from the request until the acknowledge, and are read only behind the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address[*]_reg", "u_ring.access_write_reg", "u_ring.access_write_data[*]_reg"]
+reason = "ring access held by the clk_ring side while its request is pending, taken by clk_core on the synchronized request"
+
+# The read word is held from the core's answer until the next request, and is read only behind the synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_hold[*]_reg"]
+reason = "read word held by the clk_core side, taken by clk_ring on the synchronized acknowledge"
