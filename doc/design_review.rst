@@ -9,7 +9,10 @@ the bench run or flow run that covers it. A second reading of the plan
 found the cases R2-1 to R2-5, which are handled in the same way. R3-1
 closes the A-A limit that DR-7 left open. The change of R3-1 was reviewed
 in the same way, from the requirements and the plan alone, and R3-2 to
-R3-6 are its findings. R3-2 stays open.
+R3-6 are its findings. Release 1.1 closes R3-2 with a new frame reference.
+That change was reviewed in the same way, and R4-1 to R4-3 are its
+findings. R4-4 was found by the release 1.1 bench in release 1.0's RTL and
+stays open.
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +164,18 @@ R3-6 are its findings. R3-2 stays open.
      - A-A across a frame start with a weak return preamble. The live
        phase is measured against the ending frame's ``ref`` and applied to
        the new frame's ``start_ref``, which is off by N x ``F_FRAC`` modulo
-       2^16 (up to 0.33 symbol when N is 132,813).
+       2^16 (up to 0.33 symbol when N is 132,813). Table returns in a later
+       frame are off by up to 0.15 symbol, and by up to 0.45 symbol at
+       another frame cycle (plan, Frame reference).
      - medium
-     - Not changed in this round. Table and forwarded values carry the
-       same offset across a frame start, because the table keeps phase
-       against ``ref`` by the plan's convention, so the finding concerns
-       that convention and not the live values. It acts only when the
-       return's preamble misses ``LOCK_LINE``. Listed as open.
-     - none yet (open)
+     - Closed in release 1.1. ``ref`` is a 24-bit accumulator at the
+       nominal rate of 124416/10625 symbols a cycle that runs on across
+       frame starts, so table, forwarded and live phases hold against it
+       (within 0.008 symbol of a loop-timed ONU in the model's table).
+     - bench run ``test=frame_edges`` of release 1.1 (table returns one,
+       two and three frames later, A-A at guards 4, 8, 11 and 12 across a
+       frame start, each seen to fail on release 1.0);
+       ``model/start_phase.py``
    * - R3-3
      - A0-A-B of one ONU at short guards. A test for "end values not yet
        come" that clears on any ``end_valid`` after B starts would let
@@ -201,6 +208,44 @@ R3-6 are its findings. R3-2 stays open.
        against each other in the loop's unit bench, and ``end_err`` is
        checked at the ports in every bench run with A-A at guard 4.
      - unit bench of the loop; bench run ``test=returning``
+
+   * - R4-1
+     - An ONU that is not frequency-locked to the OLT drifts against the
+       new ``ref``: at 0.1 ppm a weak return one frame later starts 0.16
+       symbol off.
+     - medium
+     - The plan states that the table phase rests on loop timing and gives
+       the drift of an ONU that is off.
+     - ``model/start_phase.py`` (rows at 0.01 and 0.1 ppm)
+   * - R4-2
+     - "Set to zero at frame cycle 0" also reads as a load in the cycle in
+       which the counter reads 0, which would put a burst at cycle 0 of the
+       first frame one step of ``F_REF`` off.
+     - low
+     - The plan defines ``ref`` as ``c * F_REF`` in frame cycle ``c`` of the
+       first frame, loaded with zero by the edge that restarts the counter.
+       The RTL does so.
+     - every 1.1 bench run with a weak burst in its first frame (bit-exact
+       soft symbols)
+   * - R4-3
+     - No longest return time was stated. The rounding of ``F_REF`` adds up
+       to 1/8 symbol after about 680 frames.
+     - low
+     - The plan states the limit of 680 frames (85 ms).
+     - plan, Frame reference
+   * - R4-4
+     - A ring frame sent at the first ring falling edge after
+       ``rst_ring_n`` rises is lost when the reset rises in the first half
+       of a ring cycle: the node samples the command at the edge that first
+       sees the released reset. Found when the 1.1 bench moved frame 0 of
+       ``resets_mid`` to MAC edge 456 ("ring frame sent in the first ring
+       cycle after the ring reset was lost"). Release 1.0 fails alike.
+     - medium
+     - Open. Not part of the release 1.1 change. The 1.1 case keeps
+       frame 0 at MAC edge 304, where release 1.0 sent it. The failing case
+       is made by ``gen_cases.py --release 1.1 --resets-mid-first-mac 456
+       resets_mid`` and fails the 1.1 bench's run ``test=resets_mid``.
+     - none yet (open, failing case kept)
 
 One finding was not taken up. The reviewers asked for the planned cell
 counts of 26,000 and 16,000 as the limits' ``cells``. The specification's

@@ -475,6 +475,84 @@ The 11 hold misses at FF are real and are the same in both modes:
   2 ps. They must be fixed in the partition, by repairing hold with a few
   picoseconds of margin.
 
+Release 1.1
+===========
+
+Release 1.1 changes the frame reference (plan, Frame reference), so the
+expected soft symbols of every burst that starts from the table or from
+handed-on values change, and the expected words of a weak burst depend on
+the number of core cycles since the first frame start after a core reset.
+Release 1.0's bench and cases stay as they are. The 1.1 bench and cases
+are patches in ``eco/`` (``bench.patch`` and ``cases.patch``), which make
+applies with the RTL patch to a copy in ``build/eco/src``. The ECO
+configurations ``btr_port_eco`` and ``btr_top_eco`` run that copy.
+
+The generator makes the 1.1 cases with ``gen_cases.py --release 1.1``.
+It needs the exact core edge of every frame cycle 0, so the patched bench
+takes the MAC edge that samples frame 0's start from the case header and
+fails with "the bench's own work overran the frame start" if its list
+writes are not done by then. The generator works out each frame's cycle 0
+from the bench's clock phases. No whole number of MAC cycles at 1.929 ns
+makes a frame of 132,813 core cycles, so the patched bench stretches the
+low phase of every 81st MAC cycle by 1 ps. The MAC clock then averages
+exactly 518.4 MHz, and its edges still keep 0.2 ps away from every core
+edge. The generator also checks that every new weak return starts within
+1/8 symbol of the ONU's true phase.
+
+The bench allows 12 runs, all used by release 1.0, so the new rows join
+``test=frame_edges``. After its 1.0 frames it runs three full frames of
+132,812, 132,813 and 132,813 cycles with loop-timed ONUs (0 ppm, phase
+continuous across frames) and weak returns at an amplitude of 6 LSB. The
+two-frame row crosses two 132,813-cycle frames because a 132,812-cycle and
+a 132,813-cycle frame together hold a whole number of symbols, where
+release 1.0 would start close to the true phase by chance. Each row failed
+on release 1.0's RTL (run with ``+max_errors=100000``) at the line given
+and passes on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ONU, port
+     - First failing line on release 1.0
+   * - table, one frame later (132,812)
+     - 30, port 0
+     - ``port 0: burst 21 word 0 is f0805f17c5f1785f, expected e17c5f1fc5f1f85f``
+   * - table, one frame later (132,813)
+     - 33, port 3
+     - ``port 3: burst 28 word 0 is f17c5f17c3f17c5f, expected f17c5f17c3e17c3f``
+   * - table, two frames later (132,813 and 132,813)
+     - 31, port 1
+     - ``port 1: burst 33 word 0 is f17c200fc000fc20, expected f1785f07c3f17c40``
+   * - table, three frames later
+     - 32, port 2
+     - ``port 2: burst 34 word 0 is f0fc4017c3f0fc7f, expected f0f85f1743f0fc7f``
+   * - A-A across a frame start, guard 4 (live)
+     - 40, port 0
+     - ``port 0: burst 26 word 0 is e180400802007c00, expected f1fc7e17c3f17c5e``
+   * - A-A across a frame start, guard 8 (live)
+     - 41, port 1
+     - ``port 1: burst 27 word 0 is 0080201001f08020, expected f1fc5f17c5f17c5f``
+   * - A-A across a frame start, guard 11 (live)
+     - 42, port 2
+     - ``port 2: burst 31 word 0 is f0fc200fc3f0803f, expected f0f84017c5f17c5f``
+   * - A-A across a frame start, guard 12 (forward)
+     - 43, port 3
+     - ``port 3: burst 32 word 0 is 00805f080200fc00, expected f17c5f17c5e1805f``
+
+On release 1.0's RTL that run gives 1,050 errors, 1,043 of them in these
+rows and 7 in the weak burst of frame 0 on port 1, whose start phase moves
+only because ``F_REF`` is not ``F_FRAC``. The runs ``returning``,
+``silent``, ``offset``, ``reset_min +cross=frame``, ``reset_min
++cross=report`` and ``rpt_full`` also fail on release 1.0, because their
+weak or silent bursts start from the new reference. Every run passes on
+the patched copy. The ``resets_mid`` case keeps frame 0 at MAC edge 304,
+where release 1.0's bench sent it (see the ring finding in the design
+review, R4-1).
+
+The unit benches in ``tests/unit`` are not patched, and they were not run
+on the patched RTL. Gate-level runs of the 1.1 bench are part of sign-off.
+
 Not checked
 ===========
 

@@ -819,7 +819,7 @@ def swap():
     return Case("swap", frames)
 
 
-def resets_mid():
+def resets_mid(first_mac=304):
     rng = random.Random(17)
 
     def traffic(onu, lengths):
@@ -850,7 +850,7 @@ def resets_mid():
     ]
     # Frame 0 goes out at MAC edge 304, as soon as release 1.0's bench sent it, so the resets keep
     # their phase against the ring clock.
-    return Case("resets_mid", frames, first_mac=304)
+    return Case("resets_mid", frames, first_mac=first_mac)
 
 
 def reset_min(seed):
@@ -970,6 +970,8 @@ def main():
     parser.add_argument("--out", default=None, help="folder for the case files (default tests/cases for 1.0)")
     parser.add_argument("--patch", default=None,
                         help="also write the difference between tests/cases and the folder as this patch")
+    parser.add_argument("--resets-mid-first-mac", type=int, default=None,
+                        help="release 1.1: send frame 0 of resets_mid at this MAC edge (456 shows the ring finding)")
     parser.add_argument("cases", nargs="*", help="only these cases")
     options = parser.parse_args()
     unknown = sorted(set(options.cases) - set(CASE_MAKERS))
@@ -983,7 +985,12 @@ def main():
     os.makedirs(folder, exist_ok=True)
     for name in options.cases or CASE_MAKERS:
         make = CASE_MAKERS[name]
-        case = make(options.release) if name == "frame_edges" else make()
+        if name == "frame_edges":
+            case = make(options.release)
+        elif name == "resets_mid" and options.resets_mid_first_mac is not None:
+            case = make(options.resets_mid_first_mac)
+        else:
+            case = make()
         write(case, options.release, folder)
     if options.patch:
         write_patch(folder, options.patch, options.release)
