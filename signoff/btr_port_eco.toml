@@ -1,4 +1,6 @@
-include = "signoff/btr_port_eco.limits.toml"
+# The files, frozen and rebuilt sections are written by scripts/eco_frozen.py from the ECO's cell list, and
+# rebuilt below.
+include = ["signoff/btr_port_eco.limits.toml", "signoff/btr_port_eco_frozen.toml"]
 design = "designs/btr_port_eco.json"
 
 # SCAN
