@@ -280,3 +280,5 @@ clean-top:
 
 include ci.mk
 include eco.mk
+include eco_top.mk
+include eco_handoff.mk

@@ -3,6 +3,25 @@
 include = ["signoff/btr_port_eco.limits.toml", "signoff/btr_port_eco_frozen.toml"]
 design = "designs/btr_port_eco.json"
 
+# PORT BUDGETS
+# Every partition port is registered on both sides of the boundary, and the register-to-register
+# path is split evenly between the partition and the top, as the plan derives under Timing budgets.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/btr_port_func.sdc", "constraints/btr_port_drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btr_port_shift.sdc", "constraints/btr_port_drive.sdc"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
