@@ -7,14 +7,11 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-src
 
+# Each call patches a folder of its own, so that two makes that run side by side never share one.
 eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb tests sim $(ECO_SRC).new/
-	for patch_file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch_file || exit 1; done
-	mkdir -p $(ECO_SRC)
-	rsync -a --checksum --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	rm -rf $(ECO_SRC).new.$$$$ && mkdir -p $(ECO_SRC).new.$$$$ && cp -r rtl tb tests sim $(ECO_SRC).new.$$$$/ && \
+	for patch_file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new.$$$$ < $$patch_file || exit 1; done && \
+	mkdir -p $(ECO_SRC) && rsync -a --checksum --delete $(ECO_SRC).new.$$$$/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new.$$$$
 
 # ECO SYNTHESIS
 # The patched copy is synthesized with release 1.0's script into a folder of its own. The top module keeps

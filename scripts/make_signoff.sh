@@ -61,7 +61,7 @@ partition_checks=$!
     --rtl $BUILD/eco/src/rtl --build $OWN/reset_top_eco
 ) &
 partition_eco=$!
-"$MAKE" -j"$JOBS" BUILD="$BUILD" all handoff bumps
+"$MAKE" -j"$JOBS" BUILD="$BUILD" all handoff-port handoff-top bumps
 built=$?
 wait $partition_checks
 wait $partition_eco
