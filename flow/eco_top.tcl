@@ -75,10 +75,10 @@ set changed_nets {}
 # The stock tree put the four partition pins and the ring's two clock gates on two BUFx8 in the middle of
 # the band, so the outer partitions hang at the end of 110 um of wire. The router keeps M4 to M7 only for
 # clock nets that drive buffers alone, and it took these on M2. Each partition pin now gets a tap buffer
-# above it, on the same net as before. A branch longer than 75 um also gets a repeater halfway, because a
-# BUFx12 at the start of 75 um of M4 already gives 50 ps of slew at its end at SS.
-# The pins must not arrive later than they did, since the ring scan input of u_port1 holds by only
-# 11 ps at FF. A tap costs about the delay that the M2 wire did, so the pins arrive much as before.
+# above it. An outer partition's tap stays below its BUFx8, through a repeater halfway, because a BUFx12
+# at the start of 75 um of M4 already gives 50 ps of slew at its end at SS. A near partition's tap hangs
+# on the net above its BUFx8 instead. Below the BUFx8 its pin would come 7 ps later at FF, and the ring
+# scan input of u_port1 holds by only 11 ps there.
 set repeater_length 75.0
 set partitions {}
 foreach inst [$block getInsts] {
@@ -100,19 +100,21 @@ if {$over} {
   foreach partition $partitions {
     set pin [$partition findITerm clk_ring]
     set net [$pin getNet]
-    lassign [location_um [[$net getFirstOutput] getInst]] driver_x driver_y
+    set driver [[$net getFirstOutput] getInst]
+    lassign [location_um $driver] driver_x driver_y
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set tap_y [expr {[[$partition getBBox] yMax] / double($dbu) + 1.62}]
-    set feed $net
     if {abs($driver_x - $pin_x) + abs($driver_y - $tap_y) > $repeater_length} {
       set feed [make_buffer clk_ring_repeater$index BUFx12_ASAP7_75t_L [expr {($driver_x + $pin_x) / 2}] $tap_y $net]
+    } else {
+      set feed [[$driver findITerm A] getNet]
     }
     $pin disconnect
     set tap [make_buffer clk_ring_tap$index BUFx12_ASAP7_75t_L $pin_x $tap_y $feed]
     $pin connect $tap
     puts "ring clock: [$partition getName]/clk_ring from [$net getName] to [$tap getName] through [$feed getName]"
-    lappend changed_nets $net
+    lappend changed_nets $net $feed
     incr index
   }
 }
@@ -181,14 +183,32 @@ foreach net [lsort -unique $changed_nets] {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_top.rpt
 global_connect
 
+# The router writes every net back, and on the channel nets that release 1.0's ECO widened it drops the
+# taper of their pin segments, which would widen them to the rule's 0.036 um beside the rails. Those
+# nets are not part of this ECO, so their wires are copied here and put back after routing.
+suppress_message ODB 62
+set kept_wires {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [lsearch -exact $changed_nets $net] >= 0} continue
+  set copy [odb::dbWire_create $block 0]
+  $copy append [$net getWire]
+  lappend kept_wires $net $copy
+}
+puts "wires kept: [expr {[llength $kept_wires] / 2}]"
+
 # The router stops after its second repair pass. On the reloaded start it already reports 28 M2 spacing
-# markers on the channel nets that release 1.0's ECO widened (0.027 um from a rail against the rule's
-# 0.036, where the LEF asks 0.018), and its later passes reroute those nets without clearing them.
-# A marker on a net that this ECO routed stops the stage.
+# markers on those channel nets, since it reads their tapered pin segments at the rule's width (0.027 um
+# from a rail against the rule's 0.036, where the LEF asks 0.018), and its later passes reroute them
+# without clearing the markers. A marker on a net that this ECO routed stops the stage.
 detailed_route -output_drc $reports/eco_top_drc.rpt -verbose 1 -droute_end_iter 2
 set routed_names [lsort -unique [lmap net [concat $changed_nets $added_nets] {$net getName}]]
 lassign [router_markers $reports/eco_top_drc.rpt $routed_names] markers own_markers
 puts "router markers: $markers, on nets of this ECO: [llength $own_markers]"
+foreach {net copy} $kept_wires {
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net 0] append $copy
+  odb::dbWire_destroy $copy
+}
 report_design_area
 
 save_stage 9_eco
