@@ -4,12 +4,48 @@ Temagami-BTR hand-off
 
 The hand-off holds the views of both levels, ``btr_port`` and
 ``btr_top``, as ``make handoff`` collects them in
-``build/handoff/LEVEL/``. Each view is a copy of a file that the level's
+``build/handoff/LEVEL/`` for release 1.0 and in
+``build/handoff/LEVEL_eco/`` for release 1.1, the current release. Each view is a copy of a file that the level's
 flow writes from its final routed database, the database that the
 level's sign-off run reads. The chip integrates
 ``btr_top``. The partition's views are delivered as well, because the
 top's GDS, netlist and SPEF hold ``u_port0`` to ``u_port3`` as instances
 of it, and flat timing needs its netlist and SPEF.
+
+Release 1.1
+===========
+
+Release 1.1 is delivered in ``build/handoff/btr_port_eco/`` and
+``build/handoff/btr_top_eco/``, with the same file names as release 1.0's
+views. Both levels were made by ECOs on release 1.0's routed databases:
+the partition by ``make eco`` (run R19, signed off as S13) and the top by
+``make top-eco`` with the partition's release 1.1 views (run R20, signed
+off as S14). Pins, pin order and outline are unchanged at both levels, so
+the LEF abstracts equal release 1.0's in their pins and obstructions, and
+the Liberty views, netlists, SPEF and GDS are new. The SDC is unchanged.
+The table below gives release 1.0's views, which release 1.1's follow
+view for view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 file
+     - Built by
+   * - GDS
+     - ``btr_port_eco/btr_port.gds``, ``btr_top_eco/btr_top.gds``
+     - ``flow/eco_function.tcl`` and ``flow/eco_top.tcl``, then
+       ``flow/final.tcl`` and ``scripts/flow_gds.py``
+   * - LEF, Liberty SS, TT, FF, SDC
+     - ``btr_port.lef``, ``btr_port_{slow,typical,fast}.lib``,
+       ``btr_port_{func,shift}.sdc`` and the top's alike
+     - ``flow/abstract.tcl`` on the ECO's final layout, one corner a session
+   * - Netlist, SPEF
+     - ``btr_port.v``, ``btr_port.spef``, ``btr_top.v``, ``btr_top.spef``
+     - ``flow/final.tcl`` on the ECO's database
+   * - Timing reports
+     - ``timing/`` in each folder
+     - ``flow/timing_report.tcl``, one mode and corner a session
 
 Views
 =====

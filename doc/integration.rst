@@ -8,9 +8,17 @@ M5 along its north and south edges, its supply pins are the M9 straps over
 its whole area, and its abstract obstructs M1 to M9 over the whole outline,
 so no chip route may cross it. This note gives what the chip needs and the
 views do not state. The views themselves are listed in Temagami-BTR
-hand-off. Both levels are signed off for release 1.0 (runs S9 and S12),
-and the figures that remain open or rest on estimates are listed at the
-end.
+hand-off. The current release is 1.1 (sign-off runs S13 and S14), an
+ECO on release 1.0's layouts (S9 and S12), and the figures that remain
+open or rest on estimates are listed at the end.
+
+Release 1.1 changes no pin, no pin order, no outline, no port budget and
+no constraint. The ONU table's start phase now holds across frame starts
+(Temagami-BTR specification, Frame reference). Inside the partition 266
+cells were added and 101 removed, and inside the top the ring clock got
+tap buffers at the partitions and one SRAM clock a delay buffer (see
+Clocks). The timing views of both levels were written again from the new
+layouts, so a chip that timed release 1.0 must read release 1.1's views.
 
 Placement
 =========
@@ -125,6 +133,59 @@ as unrelated and need not align them. In shift mode every clock runs at
 
 The block's Liberty views were written from the routed layout with the
 clock trees built, so their arcs at the pins include the insertion delay.
+
+Two figures of release 1.0's hand-off timing reports were traced to the
+top's clock trees and changed in release 1.1 (run record R20):
+
+- The ring clock reached the partitions' ``clk_ring`` pins with 218 ps
+  (``u_port0``), 92, 98 and 193 ps (``u_port3``) of slew at SS. The stock
+  tree drove the four pins and the ring's two clock gates from two BUFx8
+  in the middle of the band, so the outer partitions hung at the end of
+  about 110 um of wire, and the router keeps M4 to M7 only for clock nets
+  that drive buffers alone, so these nets ran on M2. Each pin now has a
+  BUFx12 tap above it. The outer two are fed through a repeater halfway,
+  and the inner two from the net above their BUFx8, so that their pins do
+  not arrive later, since the ring scan input of ``u_port1`` holds by only
+  11 ps at FF. The pins now see 17 to 18 ps of slew at SS. The partition's
+  Liberty view was characterised with a BUFx2 at its pin, so timing at the
+  top could not see the slow edge, but flat timing could: release 1.0's
+  worst flat hold (+2.2 ps at FF) was a ring path inside ``u_port0``.
+- The three SRAM clock pins on ``clk_core`` do not arrive with the core
+  registers (mean 490 ps at SS). The report buffer's SRAM hung on a leaf at
+  the clock gates' level, because the tree builder counts a clock gate's net
+  as a leaf and balances only pins named ``CLK``, so it arrived 110 ps
+  early and its write data was the top's worst setup path (+14.0 ps). A
+  BUFx4 ahead of that leaf now clocks it at 407 ps. A second buffer would
+  leave its address inputs, whose kit view asks 50 ps of hold, about 11 ps
+  at FF. The allocation lists' read clocks arrive 55 and 57 ps after the
+  mean, at the leaves of the band's latest branch, and we keep that skew:
+  their read address comes from the dispatcher's registers on earlier
+  branches and keeps +68 and +66 ps at SS, against about 15 ps at the mean,
+  while their read data keeps +82 and +111 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Arrival at SS (release 1.0, 1.1)
+     - From the mean
+     - Worst setup at SS
+   * - ``u_lists/g_bank[0].u_sram/u_macro/rclk``
+     - 545 ps, 545 ps
+     - +55 ps
+     - read address +68 ps, read data +82 ps
+   * - ``u_lists/g_bank[1].u_sram/u_macro/rclk``
+     - 547 ps, 547 ps
+     - +57 ps
+     - read address +66 ps, read data +111 ps
+   * - ``u_reports/u_sram/u_macro/clk``
+     - 380 ps, 407 ps
+     - -83 ps
+     - write data +38 ps, read data +653 ps
+
+The SRAM views are typical only, so these figures are estimates at SS and
+FF. They come from the trace sessions on the ECO's layout with the flow's
+extraction (run record R20).
 The port budgets below count from the mean clock arrival at the block's
 own registers.
 
@@ -272,8 +333,8 @@ figure. The SRAMs are not on the chains and have no built-in self test.
 Open and estimated figures
 ==========================
 
-Both levels give SIGNOFF PASS (partition S9, top S12), and flat timing
-across them passes in both modes. What remains open:
+Both levels of release 1.1 give SIGNOFF PASS (partition S13, top S14),
+and flat timing across them passes in both modes. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -290,12 +351,13 @@ across them passes in both modes. What remains open:
      - a few hundred
      - R17g
    * - Port-register skew at the top, SS
-     - 40.8 ps at SS, 6 ps under the limit
+     - 40.9 ps at SS, 6 ps under the limit
      - 47.05 ps
-     - S12
-   * - Review finding R3-2
-     - a same-ONU burst across a frame start with a weak return preamble
-       starts off by N x ``F_FRAC`` (Temagami-BTR design review)
+     - S14
+   * - Review finding R4-4
+     - a ring frame sent in the first ring cycle after ``rst_ring_n`` rises
+       is lost when the reset rises in the first half of a ring cycle
+       (Temagami-BTR design review); release 1.0 and 1.1 alike
      - none
      - open
 

@@ -343,6 +343,56 @@ rest on its typical-only view and are estimates.
      - 0
      - 75,431 die
      - `r09_release`_
+   * - R18
+     - both
+     - release 1.0 (``b4aa463``) from an empty build folder, both SIGNOFF PASS
+     - +11.1, +14.0
+     - 0
+     - +5.2, +5.5
+     - 0
+     - 0
+     - 5,581.9, 2,169
+     - `r10_release_1_1`_
+   * - R19
+     - ``btr_port``
+     - release 1.1 ECO: 266 cells added, 101 removed, none moved
+     - +12.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 5,602.5
+     - `r10_release_1_1`_
+   * - S13
+     - ``btr_port_eco``
+     - sign-off of R19, SIGNOFF PASS, recorded; ``--release`` PASS
+     - +12.8
+     - 0
+     - +5.2
+     -
+     - 0
+     - 11,827 die
+     - `r10_release_1_1`_
+   * - R20
+     - ``btr_top``
+     - release 1.1 ECO: ring-clock taps, report-buffer SRAM clock delayed; 7 cells added
+     - +33.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,170.7
+     - `r10_release_1_1`_
+   * - S14
+     - ``btr_top_eco``
+     - sign-off of R20, recorded: 30 checks pass, ``levels`` fails on the partition's unrecorded verdict
+     - +33.7
+     - 0
+     - +5.5
+     -
+     - 0
+     - 75,431 die
+     - `r10_release_1_1`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -353,11 +403,21 @@ rest on its typical-only view and are estimates.
 .. _r07_partition_outline: r07_partition_outline.rst
 .. _r08_top_rebuild: r08_top_rebuild.rst
 .. _r09_release: r09_release.rst
+.. _r10_release_1_1: r10_release_1_1.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
 the top and 16 of 16 at the partition, ``bench_symbols_per_cycle`` 11.709,
 mutants 27 of 30 and 17 of 20 at both levels.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed databases (R19 and R20),
+signed off as ``btr_port_eco`` (S13) and ``btr_top_eco`` (S14). Release
+1.0's stages were first rebuilt from an empty build folder at ``b4aa463``
+(R18). The ECO stages and the sign-off runs of release 1.1 ran on that
+folder afterwards (`r10_release_1_1`_).
 
 Release 1.0
 -----------

@@ -62,3 +62,24 @@ btr_top,setup_slack_ns,0.01403
 btr_top,synth_cells,11935
 btr_top,timed_endpoints,12464
 btr_top,wire_length_um,138675
+btr_top_eco,bench_cycles,8380
+btr_top_eco,bench_steady_end_ns,3969.67
+btr_top_eco,bench_steady_start_ns,1065.74
+btr_top_eco,bench_symbols_per_cycle,11.7093
+btr_top_eco,bench_symbols_per_cycle_port0,11.7095
+btr_top_eco,bench_symbols_per_cycle_port1,11.7093
+btr_top_eco,bench_symbols_per_cycle_port2,11.7098
+btr_top_eco,bench_symbols_per_cycle_port3,11.7096
+btr_top_eco,cell_area_um2,2170.71
+btr_top_eco,core_area_um2,74180.6
+btr_top_eco,die_area_um2,75431.1
+btr_top_eco,excepted_endpoints,436
+btr_top_eco,exceptions,22
+btr_top_eco,hold_slack_ns,0.005464
+btr_top_eco,max_delays_ns,10.941
+btr_top_eco,period_ns,0.941
+btr_top_eco,power_mw,141.29
+btr_top_eco,setup_slack_ns,0.033652
+btr_top_eco,synth_cells,11935
+btr_top_eco,timed_endpoints,12464
+btr_top_eco,wire_length_um,138730

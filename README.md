@@ -13,30 +13,73 @@ The block is built in ASAP7 at 1.0625 GHz as one hardened partition,
 all. The RTL is SystemVerilog and the flow is our own Yosys and OpenROAD Tcl
 driven by make.
 
-![btr_top routed](runs/images/btr_top_route.png)
+![btr_top routed, release 1.1](runs/images/btr_top_eco_route.png)
 
 ## Status
 
-Release 1.0 is commit `4ed3ccb`; the commits after it add only the
-records of its release run. `make signoff` on a fresh clone of that commit
-gave SIGNOFF PASS at the partition `btr_port` and at the top `btr_top`,
-and every check of our own passed (layout targets, scan flush, four-state
-reset, flat timing and the IR budget), exit 0 in 48 m 27 s (release run 2,
-run record "R16 and R17: both levels from a clean checkout, and release
-1.0" in `runs/`). That run used the build folder of release run 1, a full
-build from an empty folder at commit `a682823` (2 h 55 m), and of the ECO
-reruns after it; the content stamps rebuilt no stage, only the hand-off
-timing reports, which follow file dates. Release run 1 itself passed the
-partition and failed the top on one data-pin slew; the top's ECO was then
-fixed (R17e to R17g). The partition is 86.40 x 136.89 um at 56.29%
-utilization, and the top 385.344 x 195.75 um. `signoff run --release`
-gives SIGNOFF PASS at both levels.
+Release 1.1 is an ECO on release 1.0's routed databases. It changes the
+frame reference, against which the ONU table keeps each ONU's phase: it
+now runs on across frame starts at the nominal symbol rate to 2^-24 of a
+symbol, so a returning ONU with a weak preamble starts within 1/8 symbol
+of its true phase in any later frame (plan, Frame reference; review
+finding R3-2). Release 1.0's RTL, bench and stage scripts are unchanged.
+The RTL and bench changes are patches in `eco/`, the ECO is a scripted
+stage on each level (`flow/eco_function.tcl`, `flow/eco_top.tcl`), and
+the ECO levels are signed off as `btr_port_eco` and `btr_top_eco`.
 
-One target of the plan is missed, and three attempts are recorded: the
-top's hold repair still takes 2,369 delay cells (R17g) where a few hundred
-were aimed for, because the ADC inputs carry no minimum input delay. Paths
-that touch an SRAM rest on the kit's typical-only SRAM views, so those
-timing and power figures are estimates.
+Release 1.1's figures come from the build folder of R18 (release 1.0
+built from empty), on which `make signoff` of commit `6d143e5` then built
+both ECO levels and ran all four configurations with the checks of our
+own. The figures are those of commit `d0e44b9`, which changes only the
+top's ECO script against `6d143e5`. Release 1.0's two configurations gave
+SIGNOFF PASS again, and every check of our own passed at all four levels
+(at the top's ECO level after its rebuild). The partition's ECO (R19) gave
+SIGNOFF PASS once recorded (S13: `signoff run --record`, 30 checks), and
+`signoff run --release` on it gives SIGNOFF PASS (31 checks). The top's
+ECO failed sign-off's routing check on two M2 spacing markers (R20), was
+fixed at commit `d0e44b9` and rebuilt on the same folder, and its recorded
+run (S14) passed 30 checks and failed `levels`, because the partition's
+verdict that it reads was that of the run made before the partition's
+figures were recorded. STATUS_LEVELS This is not one `make signoff` from
+an empty build folder, and `signoff run --release` of the top was not run.
+
+| Target | Specification | Release 1.1 | Run |
+|---|---|---|---|
+| Start phase of a weak return, loop-timed ONU, any later frame | within 1/8 symbol (plan, Frame reference) | within 0.008 symbol in the model's table; bench `test=frame_edges` rows fail on 1.0 and pass on 1.1 | model, S13 and S14 bench |
+| Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S13 bench `test=workload` |
+| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +12.8 ps (SS), hold +5.2 ps (FF) | S13 |
+| Timing, top on the partition's views | 941 ps, no miss | setup +33.7 ps (SS), hold +5.5 ps (FF) | S14 |
+| Flat timing across the levels | no miss | setup +15.4 ps (SS), hold +4.6 ps (FF), both modes (release 1.0: +14.0 and +2.2 ps) | own, S13 and S14 |
+| Port-register skew, top | 5% of the period (47.05 ps) | 40.9 ps (SS), 36.2 ps (TT), 32.7 ps (FF), none over | S14 |
+| Clock-pin slew, top | at most 60 ps at TT | 42.7 ps, none over | S14 |
+| Ring-clock slew at the partitions' pins, top | not checked by sign-off | 17 to 18 ps at SS (release 1.0: up to 218 ps) | R20 |
+| Data-pin slew, top | Liberty's 0.32 ns | 0.270 ns at SS, none over | S14 |
+| Top die area | at most 76,500 um2 | 75,431 um2 (385.344 x 195.75 um), unchanged | S14 |
+| Static IR drop, top, from the bumps | at most 1.6% | 1.33% (9.33 mV) VDD, 1.30% (9.08 mV) VSS | S14 |
+| Top and partition drop at 1.25 times the power | at most 21 mV | 17.08 mV VDD, 16.57 mV VSS (top 9.33 and 9.08 mV plus partition 4.33 and 4.18 mV, times 1.25) | own, S13 and S14 |
+| DRC, top | no class beyond a stock block's | 0 markers (258 rules) | S14 |
+| Frozen layout, ECO against release 1.0 | pins, pin order, outline, placement, clock tree kept but for the listed cells | partition: 266 added, 101 removed, 0 moved, 0 resized; top: 7 added, 0 removed, 0 moved, 0 resized, 11 nets rerouted | S13, S14 |
+| Gate-level runs, crossings, equivalence, LVS, top | pass | pass | S14 |
+| Top hold cells | a few hundred | 2,369 `HB4xp67` delay cells (missed in release 1.0; three attempts recorded) | R17g |
+| Channels between partitions | at most 10 um | 9.792 um, no cell in them | R17g, own |
+| SLVT share | at most 28% of cells | 6.54% partition, 0.68% top, 6.06% all levels | own |
+| Scan flush | every chain | 12 of 12 (partition), 56 of 56 (top) | own |
+| Four-state reset | no control output unknown | none at either ECO level | own |
+| Clock-pin slew, partition | at most 60 ps at TT | 27.0 ps, none over | S13 |
+| Port-register skew, partition | 5% of the period (47.05 ps) | 23.7 ps (SS), 17.7 ps (TT), 15.8 ps (FF) | S13 |
+| Partition utilization | 56% on the final routed partition | 56.47% (6,409.1 of 11,349.7 um2) | own |
+| Partition die area | at most 11,921 um2 | 11,827 um2 (86.40 x 136.89 um), unchanged | S13 |
+| Static IR drop, partition | at most 0.8% | 0.62% (4.33 mV) VDD, 0.60% (4.18 mV) VSS | S13 |
+| Power at TT, steady window | | 31.4 mW a partition, 141.3 mW the top with its four partitions | S13, S14 |
+| Coverage | 90% of lines and branches | 97.5% and 95.1% (partition) | S13 |
+| Mutants | 85% of all, 70% of control | 90% (27 of 30), 85% (17 of 20) (partition) | S13 |
+| Crossings, gate-level runs, equivalence, DRC, LVS, frozen | pass | pass (partition) | S13 |
+
+Release 1.0 is commit `4ed3ccb`. A fresh clone of commit `b4aa463`
+(release 1.0 with the ECO levels' locked limits) rebuilt both levels from
+an empty build folder with `make signoff` in 3 h 11 m and gave SIGNOFF PASS
+at both levels with every check of our own passing and release 1.0's
+figures exactly (R18 in `runs/`). Its targets, from runs S9 and S12:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,14 +112,22 @@ timing and power figures are estimates.
 
 ## RTL freeze
 
-The RTL was frozen at commit `6694fb0` and changed once since, at commit
-`29d2d34`: a same-ONU burst at a guard under 12 cycles, the peak
+Release 1.0's RTL in `rtl/` is frozen. Release 1.1 changes it only as
+the patch `eco/rtl.patch`, applied to a copy in `build/eco/src`: the frame
+reference of `burst_ctrl` and the loop's reference in `timing_loop` get 8
+bits of fraction and no longer restart at a frame start (48 registers
+changed, 25 added, proved by `flow/eco_compare.tcl`). The change was
+reviewed from the requirements and the plan alone (R4-1 to R4-3 in
+`doc/design_review.rst`).
+
+Before release 1.0 the RTL was frozen at commit `6694fb0` and changed once,
+at commit `29d2d34`: a same-ONU burst at a guard under 12 cycles, the peak
 workload's case, started from the table as it was before the running
 burst ended, because its start values are taken before that burst's end
 values come. It now starts from the loop's live phase and frequency (review
 finding R3-1, bench case `test=returning` at guards of 4, 8, 11 and 12).
 The change was reviewed from the requirements and the plan alone (R3-2 to
-R3-6, `doc/design_review.rst`), and R3-2 stays open. The earlier changes
+R3-6, `doc/design_review.rst`), and release 1.1 closes R3-2. The earlier changes
 after the first freeze (bench assertions that wait for the first reset,
 packed dispatch arrays) change no logic.
 
@@ -89,11 +140,13 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, `signoff run --early` at both levels, and the partition flow through global placement with its floorplan check |
-| `make port`, `make top` | a level from synthesis through scan, floorplan, power grid, placement, clock tree, routing and fill to GDS, with its views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and each mode's SDC of both levels, and timing reports of each mode at each corner with their summary, in `build/handoff` |
-| `make signoff` | both levels to GDS, then `signoff run` at each level and the checks of our own (scan flush, four-state reset, layout targets, flat timing); fails if any fails |
-| `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases` from the reference model |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels of release 1.0, `--only lock,design,bench` of both ECO levels, `signoff run --early` at both levels, and the partition flow through global placement with its floorplan check |
+| `make port`, `make top` | release 1.0's level from synthesis through scan, floorplan, power grid, placement, clock tree, routing and fill to GDS, with its views |
+| `make eco`, `make top-eco` | release 1.1: the patched copy (`make eco-src`), its synthesis, the changed registers, the ECO on release 1.0's routed partition and its finish and views (`build/btr_port_eco`); then the top's ECO on release 1.0's routed top with those views (`build/btr_top_eco`). Both need `make port top` first |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, each mode's SDC and timing reports of each mode at each corner, of release 1.0 in `build/handoff/btr_port` and `btr_top` and of release 1.1 in `build/handoff/btr_port_eco` and `btr_top_eco` |
+| `make signoff` | both levels of release 1.0 and both ECO levels to GDS, then `signoff run` on all four configurations and the checks of our own (scan flush, four-state reset, layout targets, IR budget, flat timing) at each; fails if any fails |
+| `python3 model/gen_cases.py` | regenerates release 1.0's cases in `tests/cases` from the reference model; `--release 1.1 --out DIR --patch eco/cases.patch` writes release 1.1's |
+| `python3 model/start_phase.py` | the start-phase table of the plan (Frame reference), in `model/` |
 
 `build/` holds every result and is not committed.
 
@@ -148,18 +201,30 @@ levels must be cleaned (`make clean-port clean-top`).
 
 `signoff/pending` is empty. These remain open, each recorded in `runs/`:
 
-- the top's hold repair takes 2,369 `HB4xp67` delay cells where a few hundred were
-  aimed for. The ADC and soft-symbol inputs carry no minimum input delay
-  against the mean clock arrival, and at FF the check's 5% on-chip
-  variation on a 300 ps insertion delay takes about 30 ps of each. Three
-  attempts are recorded: the stock tree's settings (R12), the top's own
-  trunk (R14, R15: 8,925 to 5,348 buffers) and delay cells (R17: 2,585
+- the release run of release 1.1 is not yet one `make signoff` from an
+  empty build folder. Release 1.0's stages were built from an empty folder
+  (R18), and the ECO stages and the four sign-off runs ran on that folder
+  afterwards (see Status), with the top's ECO built once more after a
+  routing fix.
+- review finding R4-4: a ring frame sent in the first ring cycle after
+  `rst_ring_n` rises is lost when the reset rises in the first half of a
+  ring cycle, in release 1.0 and 1.1 alike; the interface says it is kept.
+  The failing case is made by `gen_cases.py --release 1.1
+  --resets-mid-first-mac 456 resets_mid` and is not one of the bench's 12
+  runs, which the limits cap.
+- the top's hold repair takes 2,369 `HB4xp67` delay cells where a few
+  hundred were aimed for. The ADC and soft-symbol inputs carry no minimum
+  input delay against the mean clock arrival, and at FF the check's 5%
+  on-chip variation on a 300 ps insertion delay takes about 30 ps of each.
+  Three attempts are recorded: the stock tree's settings (R12), the top's
+  own trunk (R14, R15: 8,925 to 5,348 buffers) and delay cells (R17: 2,585
   inserted, 2,369 left after routing)
-- port-register skew at the top is 40.8 ps (SS), 36.3 ps (TT), 32.8 ps (FF), none overOPEN at SS against 47.05 ps, a
-  margin of 6 ps: the band's deepest branch ends late, and the ECO speeds
-  up the two buffer levels above the port registers that arrive over 40 ps
-  after the mean
-- the ring clock reaches the partitions' `clk_ring` pins with up to 218 ps
-  of slew at SS (R17g, the hand-off timing report); no register pin is over
-  the 60 ps limit, and the slew is inside each partition's insertion delay
-- review finding R3-2 (A-A across a frame start with a weak preamble)
+- port-register skew at the top: 40.9 ps (SS) against 47.05 ps, a margin of 6 ps, as in release 1.0: the band's deepest branch ends late, and release 1.0's ECO speeds up the two buffer levels above the port registers that arrive over 40 ps after the mean
+- the top's own `clk_core` trunk has tree pins over 60 ps of slew at SS
+  (`clk_core_strip0..3/A` 145 to 165 ps, `clk_core_west/A` 130 ps), which
+  sign-off does not check (R20)
+- the router reads release 1.0's 14 widened channel nets at their rule's
+  width and reports 28 M2 spacing markers on the unchanged top; the top's
+  ECO keeps their wires (R20)
+- one clock-gate mutant of the partition was set aside by the mutant run
+  rather than proved equivalent, as in release 1.0
