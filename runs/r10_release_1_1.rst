@@ -242,6 +242,11 @@ The layout of the partition after its ECO:
 .. image:: images/btr_port_eco_route.png
    :width: 300
 
+The partition's configuration was then run once more into its own
+sign-off folder (SIGNOFF PASS, 31 checks, record within 2%), and
+``signoff run signoff/btr_top_eco.toml --only levels`` passes (``levels``
+1 of 1). A full run of the top after that was not made.
+
 What was not done: ``make signoff`` from an empty build folder on the
 release commit, ``signoff run --release`` of the top, and a run of the
 partition's failing case of review finding R4-4 in the bench's set of

@@ -40,7 +40,9 @@ ECO failed sign-off's routing check on two M2 spacing markers (R20), was
 fixed at commit `d0e44b9` and rebuilt on the same folder, and its recorded
 run (S14) passed 30 checks and failed `levels`, because the partition's
 verdict that it reads was that of the run made before the partition's
-figures were recorded. STATUS_LEVELS This is not one `make signoff` from
+figures were recorded. After the partition's configuration was run again
+(SIGNOFF PASS, 31 checks), `signoff run --only levels` of the top passes,
+but the top has not given SIGNOFF PASS in one full run yet. This is not one `make signoff` from
 an empty build folder, and `signoff run --release` of the top was not run.
 
 | Target | Specification | Release 1.1 | Run |
@@ -201,6 +203,10 @@ levels must be cleaned (`make clean-port clean-top`).
 
 `signoff/pending` is empty. These remain open, each recorded in `runs/`:
 
+- `btr_top_eco` has passed every check, but not in one run: its recorded
+  run (S14) failed only `levels`, which passed on its own after the
+  partition's configuration was run again. A full run and `signoff run
+  --release` of the top are the next step.
 - the release run of release 1.1 is not yet one `make signoff` from an
   empty build folder. Release 1.0's stages were built from an empty folder
   (R18), and the ECO stages and the four sign-off runs ran on that folder
