@@ -20,9 +20,12 @@ Release 1.1 is delivered in ``build/handoff/btr_port_eco/`` and
 views. Both levels were made by ECOs on release 1.0's routed databases:
 the partition by ``make eco`` (run R19, signed off as S13) and the top by
 ``make top-eco`` with the partition's release 1.1 views (run R20, signed
-off as S14). Pins, pin order and outline are unchanged at both levels, so
-the LEF abstracts equal release 1.0's in their pins and obstructions, and
-the Liberty views, netlists, SPEF and GDS are new. The SDC is unchanged.
+off as S14). Release 1.1 is commit ``2f84e76``, and its views were
+rebuilt by ``make signoff`` on a fresh clone of it from an empty build
+folder (run R21). Pins, pin order and outline are unchanged at both
+levels. In R21 the LEF abstracts and the SDC files of both levels are the
+same as release 1.0's byte for byte, and the Liberty views, netlists, SPEF
+and GDS are new.
 The table below gives release 1.0's views, which release 1.1's follow
 view for view.
 

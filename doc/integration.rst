@@ -8,8 +8,8 @@ M5 along its north and south edges, its supply pins are the M9 straps over
 its whole area, and its abstract obstructs M1 to M9 over the whole outline,
 so no chip route may cross it. This note gives what the chip needs and the
 views do not state. The views themselves are listed in Temagami-BTR
-hand-off. The current release is 1.1 (sign-off runs S13 and S14), an
-ECO on release 1.0's layouts (S9 and S12), and the figures that remain
+hand-off. The current release is 1.1 (commit ``2f84e76``, sign-off runs S13 to
+S16 and release run R21), an ECO on release 1.0's layouts (S9 and S12), and the figures that remain
 open or rest on estimates are listed at the end.
 
 Release 1.1 changes no pin, no pin order, no outline, no port budget and
@@ -333,8 +333,9 @@ figure. The SRAMs are not on the chains and have no built-in self test.
 Open and estimated figures
 ==========================
 
-Both levels of release 1.1 give SIGNOFF PASS (partition S13, top S14),
-and flat timing across them passes in both modes. What remains open:
+Both levels of release 1.1 give SIGNOFF PASS in the release run R21 and
+with ``--release`` (S15, S16), and flat timing across them passes in both
+modes. What remains open:
 
 .. list-table::
    :header-rows: 1

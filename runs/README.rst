@@ -393,6 +393,36 @@ rest on its typical-only view and are estimates.
      - 0
      - 75,431 die
      - `r10_release_1_1`_
+   * - R21
+     - all four
+     - release 1.1 (``2f84e76``) from an empty build folder: all four levels SIGNOFF PASS, every own check passes
+     - +11.1, +14.0, +12.8, +33.7
+     - 0
+     - +5.2, +5.5, +5.2, +5.5
+     - 0
+     - 0
+     - 5,581.9, 2,169, 5,602.5, 2,170.7
+     - `r11_release_1_1_run`_
+   * - S15
+     - ``btr_port_eco``
+     - ``signoff run --release`` on R21, SIGNOFF PASS
+     - +12.8
+     - 0
+     - +5.2
+     -
+     - 0
+     - 11,827 die
+     - `r11_release_1_1_run`_
+   * - S16
+     - ``btr_top_eco``
+     - ``signoff run --release`` on R21, SIGNOFF PASS
+     - +33.7
+     - 0
+     - +5.5
+     -
+     - 0
+     - 75,431 die
+     - `r11_release_1_1_run`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -404,6 +434,7 @@ rest on its typical-only view and are estimates.
 .. _r08_top_rebuild: r08_top_rebuild.rst
 .. _r09_release: r09_release.rst
 .. _r10_release_1_1: r10_release_1_1.rst
+.. _r11_release_1_1_run: r11_release_1_1_run.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
@@ -413,11 +444,13 @@ mutants 27 of 30 and 17 of 20 at both levels.
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on release 1.0's routed databases (R19 and R20),
-signed off as ``btr_port_eco`` (S13) and ``btr_top_eco`` (S14). Release
-1.0's stages were first rebuilt from an empty build folder at ``b4aa463``
-(R18). The ECO stages and the sign-off runs of release 1.1 ran on that
-folder afterwards (`r10_release_1_1`_).
+Release 1.1 is commit ``2f84e76``, an ECO on release 1.0's routed
+databases (R19 and R20), signed off as ``btr_port_eco`` (S13) and
+``btr_top_eco`` (S14). ``make signoff`` on a fresh clone of it gave SIGNOFF
+PASS at all four levels from an empty build folder, with every own check
+passing, exit 0 in 3 h 11 m (R21), and ``signoff run --release`` passes on
+both ECO levels of that build (S15, S16; `r11_release_1_1_run`_). The ECOs
+were first built on R18's folder (`r10_release_1_1`_).
 
 Release 1.0
 -----------

@@ -27,23 +27,13 @@ The RTL and bench changes are patches in `eco/`, the ECO is a scripted
 stage on each level (`flow/eco_function.tcl`, `flow/eco_top.tcl`), and
 the ECO levels are signed off as `btr_port_eco` and `btr_top_eco`.
 
-Release 1.1's figures come from the build folder of R18 (release 1.0
-built from empty), on which `make signoff` of commit `6d143e5` then built
-both ECO levels and ran all four configurations with the checks of our
-own. The figures are those of commit `d0e44b9`, which changes only the
-top's ECO script against `6d143e5`. Release 1.0's two configurations gave
-SIGNOFF PASS again, and every check of our own passed at all four levels
-(at the top's ECO level after its rebuild). The partition's ECO (R19) gave
-SIGNOFF PASS once recorded (S13: `signoff run --record`, 30 checks), and
-`signoff run --release` on it gives SIGNOFF PASS (31 checks). The top's
-ECO failed sign-off's routing check on two M2 spacing markers (R20), was
-fixed at commit `d0e44b9` and rebuilt on the same folder, and its recorded
-run (S14) passed 30 checks and failed `levels`, because the partition's
-verdict that it reads was that of the run made before the partition's
-figures were recorded. After the partition's configuration was run again
-(SIGNOFF PASS, 31 checks), `signoff run --only levels` of the top passes,
-but the top has not given SIGNOFF PASS in one full run yet. This is not one `make signoff` from
-an empty build folder, and `signoff run --release` of the top was not run.
+Release 1.1 is commit `2f84e76`. A fresh clone of it ran `make signoff`
+from an empty build folder in 3 h 11 m (R21 in `runs/`): it rebuilt
+release 1.0's levels, applied both ECOs and gave SIGNOFF PASS at all four
+levels (`btr_port`, `btr_top`, `btr_port_eco`, `btr_top_eco`), with every
+check of our own passing at each. `signoff run --release` gives SIGNOFF
+PASS on both ECO levels of that build (S15, S16). Every figure equals the
+recorded runs S13 and S14, which the table names.
 
 | Target | Specification | Release 1.1 | Run |
 |---|---|---|---|
@@ -203,15 +193,6 @@ levels must be cleaned (`make clean-port clean-top`).
 
 `signoff/pending` is empty. These remain open, each recorded in `runs/`:
 
-- `btr_top_eco` has passed every check, but not in one run: its recorded
-  run (S14) failed only `levels`, which passed on its own after the
-  partition's configuration was run again. A full run and `signoff run
-  --release` of the top are the next step.
-- the release run of release 1.1 is not yet one `make signoff` from an
-  empty build folder. Release 1.0's stages were built from an empty folder
-  (R18), and the ECO stages and the four sign-off runs ran on that folder
-  afterwards (see Status), with the top's ECO built once more after a
-  routing fix.
 - review finding R4-4: a ring frame sent in the first ring cycle after
   `rst_ring_n` rises is lost when the reset rises in the first half of a
   ring cycle, in release 1.0 and 1.1 alike; the interface says it is kept.
