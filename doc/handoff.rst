@@ -28,9 +28,19 @@ are new: the ring reset's second synchronizer stage takes the falling edge
 of ``clk_ring``, spare cells stand in free space, and at the top the core
 clock trunk has nine more buffers (Temagami-BTR integration notes).
 
-The views of S17 and S18 were built on the development build folder.
-``make signoff`` on a fresh clone from an empty build folder, which would
-rebuild them, has not been run for release 1.2.
+Release 1.2 is commit ``56c79c6``, and its views were rebuilt by ``make
+signoff`` on a fresh clone of it from an empty build folder (run R24,
+``signoff run --release`` S19 and S20). Their netlists, SPEF, GDS (but for
+its date records), the partition's Liberty and LEF views and the spare
+tables are the same as those of the development build where S17 and S18
+were signed off. The top's LEF abstract is the same as release 1.1's byte
+for byte. The SDC views hold the same constraints as release 1.1's, but
+each port budget names the register nearest its clock's mean arrival as
+its reference pin, and the ECO moved that mean: the top's ``clk_core``
+budgets now refer to ``u_reports/drops[0]_reg`` and the partition's
+``clk_ring`` budgets to ``u_ring/access_address[6]_reg``. The two SRAM
+derates in the SDC views may stand in either order from one build to the
+next.
 
 Release 1.1
 ===========

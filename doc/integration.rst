@@ -8,12 +8,10 @@ M5 along its north and south edges, its supply pins are the M9 straps over
 its whole area, and its abstract obstructs M1 to M9 over the whole outline,
 so no chip route may cross it. This note gives what the chip needs and the
 views do not state. The views themselves are listed in Temagami-BTR
-hand-off. The current release is 1.1 (commit ``2f84e76``, sign-off runs S13 to
-S16 and release run R21), an ECO on release 1.0's layouts (S9 and S12).
-Release 1.2, an ECO on release 1.1's layouts, is signed off on the
-development build (S17 and S18) and not yet declared, since its release run
-from an empty build folder has not been made. The figures that remain open
-or rest on estimates are listed at the end.
+hand-off. The current release is 1.2 (commit ``56c79c6``, sign-off runs S17 to S20
+and release run R24), an ECO on release 1.1's layouts (commit ``2f84e76``,
+S13 to S16 and R21), which was an ECO on release 1.0's (S9 and S12). The
+figures that remain open or rest on estimates are listed at the end.
 
 Release 1.2 changes no pin, no pin order, no outline, no port budget and
 no constraint. A ring frame sent in the first ring cycle after
@@ -21,7 +19,10 @@ no constraint. A ring frame sent in the first ring cycle after
 rose in, as these notes have promised since release 1.0 (see Resets).
 Spare cells stand in free space at both levels (see Spare cells), and the
 top's core clock trunk has nine more buffers (see Clocks). The timing views
-of both levels were written again from the new layouts.
+of both levels were written again from the new layouts. In the SDC views
+the port budgets of ``clk_core`` at the top and of ``clk_ring`` in the
+partition name another reference register, the one now nearest the
+clock's mean arrival (Temagami-BTR hand-off).
 
 Release 1.1 changes no pin, no pin order, no outline, no port budget and
 no constraint. The ONU table's start phase now holds across frame starts
@@ -420,8 +421,9 @@ Open and estimated figures
 
 Both levels of release 1.1 give SIGNOFF PASS in the release run R21 and
 with ``--release`` (S15, S16), and flat timing across them passes in both
-modes. Both levels of release 1.2 give SIGNOFF PASS on the development
-build (S17, S18), and flat timing across them passes. What remains open:
+modes. Both levels of release 1.2 give SIGNOFF PASS in the release run R24
+and with ``--release`` (S19, S20), and flat timing across them passes in
+both modes. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +444,6 @@ build (S17, S18), and flat timing across them passes. What remains open:
        under the limit
      - 47.05 ps
      - S18
-   * - Release run of release 1.2
-     - ``make signoff`` from an empty build folder on a fresh clone has not
-       been run, and ``signoff run --release`` not on its levels
-     - one run
-     - open
    * - Review finding R4-4, releases 1.0 and 1.1
      - a ring frame sent in the first ring cycle after ``rst_ring_n`` rises
        is lost when the reset rises in the first half of a ring cycle

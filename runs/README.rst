@@ -473,6 +473,36 @@ rest on its typical-only view and are estimates.
      - 0
      - 11,827 die
      - `r12_release_1_2`_
+   * - R24
+     - both, release 1.2
+     - release 1.2 (``56c79c6``) from an empty build folder, empty environment: both 1.2 levels SIGNOFF PASS, every own check passes, every stage output as R22 and R23
+     - +12.8, +37.6
+     - 0
+     - +5.2, +5.5
+     - 0
+     - 0
+     - 5,627.4, 2,212.6
+     - `r13_release_1_2_run`_
+   * - S19
+     - ``btr_port_eco2``
+     - ``signoff run --release`` on R24, SIGNOFF PASS
+     - +12.8
+     - 0
+     - +5.2
+     -
+     - 0
+     - 11,827 die
+     - `r13_release_1_2_run`_
+   * - S20
+     - ``btr_top_eco2``
+     - ``signoff run --release`` on R24, SIGNOFF PASS
+     - +37.6
+     - 0
+     - +5.5
+     -
+     - 0
+     - 75,431 die
+     - `r13_release_1_2_run`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -486,6 +516,7 @@ rest on its typical-only view and are estimates.
 .. _r10_release_1_1: r10_release_1_1.rst
 .. _r11_release_1_1_run: r11_release_1_1_run.rst
 .. _r12_release_1_2: r12_release_1_2.rst
+.. _r13_release_1_2_run: r13_release_1_2_run.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
@@ -497,8 +528,11 @@ Release 1.2
 
 Release 1.2 is an ECO on release 1.1's routed databases (R22 and R23),
 signed off on the development build as ``btr_port_eco2`` (S17) and
-``btr_top_eco2`` (S18), both recorded (`r12_release_1_2`_). ``make signoff``
-on a fresh clone from an empty build folder has not been run for it.
+``btr_top_eco2`` (S18), both recorded (`r12_release_1_2`_). Release 1.2 is
+commit ``56c79c6``: ``make signoff`` on a fresh clone of it gave SIGNOFF
+PASS at both release 1.2 levels from an empty build folder, with every own
+check passing, exit 0 in 3 h 55 m (R24), and ``signoff run --release``
+passes on both levels of that build (S19, S20; `r13_release_1_2_run`_).
 
 Release 1.1
 -----------

@@ -342,6 +342,16 @@ of release 1.2's commit in another clone with an empty environment and the
 system Python, gives the same partition netlist, scan table, SRAM views
 and routed extraction as R21.
 
+Two more probes on R21's build looked for a dependence on the processor.
+With the C library's AVX2 and FMA variants masked
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``), as on a processor
+without them, flat timing read +4.6 ps again, and the partition's global
+placement, run again from R21's ``3_pdn.odb`` at its eight threads, wrote
+the same DEF and scan table. With the process held to four of the
+fifteen cores (``taskset -c 0-3``), flat timing read +4.6 ps as well.
+Sign-off's own extraction, whose SPEF flat timing reads, runs on one
+thread.
+
 So no stage output differs between builds here, and the first stage that
 differs on the other machine was not found: its build is not on this
 machine. Flat timing is the only figure that the standalone ``sta``

@@ -30,18 +30,16 @@ bench changes are patches in `eco2/`, applied after release 1.1's in
 `eco/`, the ECO is one scripted stage at each level (`flow/eco2.tcl`), and
 the levels are signed off as `btr_port_eco2` and `btr_top_eco2`.
 
-Release 1.2 is not yet declared. Its levels were built and signed off on
-the development build folder: `btr_port_eco2` gives SIGNOFF PASS with 29
-checks (S17) and `btr_top_eco2` with 31 checks (S18), both recorded, and
-every check of our own passes at both levels (R22, R23 in `runs/`). The
-figures below come from those runs, whose stage scripts are those of
-commit `886cc6e`. `make signoff` from an empty build folder has not yet
-been run on a fresh clone of release 1.2, and `signoff run --release` not
-on its levels. A trial of it
-from an empty folder (commit `fe7c7d7`, trial T1) rebuilt release 1.0's
-and 1.1's levels and release 1.2's partition byte for byte like the
-development build, and signed off `btr_port_eco2` with SIGNOFF PASS and its
-record, before it was stopped at the top's release 1.2 ECO.
+Release 1.2 is commit `56c79c6`. `make signoff` on a fresh clone of it,
+from an empty build folder and in an empty environment, rebuilt release
+1.0's levels, applied release 1.1's and 1.2's ECOs and gave SIGNOFF PASS
+at `btr_port_eco2` (30 checks) and `btr_top_eco2` (32 checks) with
+every check of our own passing, exit 0 in 3 h 55 m (R24 in `runs/`).
+`signoff run --release` passes on both levels of that build (S19, S20).
+Every stage output of R24 is the same as on the development build where
+the ECOs were made (R22, R23) and every sign-off figure equals S17's and
+S18's, so the figures below, with their runs, are those that `make
+signoff` reproduces.
 
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
@@ -194,10 +192,9 @@ levels must be cleaned (`make clean-port clean-top`).
 
 `signoff/pending` is empty. These remain open, each recorded in `runs/`:
 
-- release 1.2 has not been rebuilt by `make signoff` from an empty build
-  folder on a fresh clone, and `signoff run --release` has not been run on
-  its levels. Its figures come from the development build (R22, R23, S17,
-  S18), so it is not yet declared a release
+- the SDC views that the flow writes list the two SRAM derates in either
+  order from one session to the next (R24). The constraints are the same,
+  but the files are not equal byte for byte between builds
 - two builds of release 1.1 from empty folders disagree in flat timing:
   hold +4.6 ps at FF (`scan_in[18]` into
   `u_port0/u_control/pend_values[28]_reg/SI`) here in R21 and in a second
