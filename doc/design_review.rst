@@ -243,7 +243,8 @@ requirements and the plan alone, and R5-1 to R5-6 are its findings.
        ``resets_mid`` to MAC edge 456 ("ring frame sent in the first ring
        cycle after the ring reset was lost"). Release 1.0 fails alike.
      - medium
-     - Fixed in release 1.2. The ring domain's synchronizer takes its second
+     - Fixed in release 1.2 (commit ``56c79c6``, release run R24). The
+       ring domain's synchronizer takes its second
        stage at the falling edge, so every node works from R2 and a frame
        whose command is sampled at R1 is taken (plan, Ring reset release).
        Releases 1.0 and 1.1 keep the fault.
