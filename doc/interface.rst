@@ -34,7 +34,8 @@ Top ports
    * - ``fecP_data[63:0]``
      - out
      - core
-     - packed soft symbols of port P, oldest bit in bit 0
+     - packed soft symbols of port P, each soft symbol bit 0 first, oldest
+       bit in bit 0
    * - ``fecP_valid``
      - out
      - core
@@ -213,10 +214,11 @@ cycles after the core reset ends still arms a burst at frame cycle 0.
 
 A burst with start ``s`` and length ``L`` takes the words of frame cycles
 ``s`` to ``s + L - 1``. Its entry must reach the port's boundary register at
-least two cycles before the counter reads ``s``. The credit of a port comes
-back to the dispatcher three cycles after the port's previous burst
-starts, so the port's next entry reaches its boundary register six cycles
-after that start, or up to three cycles later while other ports are read.
+least two cycles before the counter reads ``s``. An entry that arrives later
+is discarded as late. The credit of a port comes back to the dispatcher
+three cycles after the port's previous burst starts, so the port's next
+entry reaches its boundary register six cycles after that start, or up to
+three cycles later while other ports are read.
 Starts at least 36 cycles apart therefore always arm in time.
 
 Latency
@@ -292,8 +294,11 @@ Report word
      - error mean over the last 16 words, saturated to 10 bits
 
 A late burst has zero line strength and error mean and is not locked. Each
-port reports its bursts in the order they end or are discarded, and the
-buffer keeps that order for each port. The order between ports is not
+port reports its bursts in the order of the cycles of their end values or
+discards, and the late report goes first when both fall in one cycle. The
+buffer keeps that order for each port. A burst's end values come in the
+cycle after core edge ``E + 43``, where ``E`` is the edge at which the top
+samples its last word on ``adcP_sample``. The order between ports is not
 specified.
 
 Register ring
@@ -333,13 +338,15 @@ set is forwarded unchanged. The top's node is hop 0, ``u_port0`` to
 
 A forwarded frame takes 11 ring cycles from ``ring_in`` to ``ring_out``
 (the top's input register, the top node, two registers in each partition
-and the top's output register). An access adds the two crossings to the
-core domain and back, about three ring cycles.
+and the top's output register). An access at any node adds five ring
+cycles for the two crossings to the core domain and back, so its frame
+takes 16. An answer with the error bit while the node's core side is in
+reset takes 13 to 16.
 
 The master keeps at most one frame on the ring and waits until it returns
 on ``ring_out`` before sending the next. A frame sent while another is on
 the ring can be lost. If the core side of the addressed node is in reset,
-the frame returns at once with done and error set and no access is made.
+the frame returns with done and error set and no access is made.
 A ring reset drops every frame on the ring. An access whose frame was lost
 to a ring reset may or may not have been made.
 
@@ -390,9 +397,12 @@ Port registers (hops 1 to 4)
      - 0
      - unlocked bursts, modulo 2^16
 
-Discarded bursts do not count in ``BURSTS``. The loop reads
-``LOOP_GAIN``, ``LOCK_LINE`` and ``LOCK_ERR`` directly, so a new setting
-takes effect at once and should be written while the port has no burst.
+Discarded bursts count in neither ``BURSTS`` nor ``UNLOCKED`` and set only
+``STATUS`` bit 0. ``LOOP_GAIN`` keeps bits 7:0 and reads 0 in bits 15:8.
+``LOCK_LINE`` and ``LOCK_ERR`` keep all 16 bits and are compared as
+unsigned numbers. The loop reads ``LOOP_GAIN``, ``LOCK_LINE`` and
+``LOCK_ERR`` directly, so a new setting takes effect at once and should be
+written while the port has no burst.
 
 Top registers (hop 0)
 ---------------------
@@ -493,8 +503,10 @@ Requests that meet
    * - Start past the frame's end (above 132,811)
      - skipped, not dispatched, top status bit 1, and the port's next
        entry is read
-   * - A late report and a burst-end report of one port together
-     - the late report goes first and the other follows 5 cycles later
+   * - End values of one burst and the discard of another, at one port in
+       one cycle
+     - the two reports go out 5 cycles apart, in the order given under
+       `Report word`_
    * - Report buffer full
      - the new word is dropped and counted in ``RPT_DROPS``, top status
        bit 2
@@ -506,7 +518,9 @@ Requests that meet
    * - Report word and MAC read in one cycle
      - served in turn, one SRAM access a cycle, each within five cycles
    * - List write while ``mac_alloc_ready`` is 0
-     - dropped, top status bit 4, unless either domain is in reset
+     - dropped, top status bit 4, unless either domain is in reset. A write
+       in the three MAC edges after ``rst_mac_n`` or ``rst_core_n`` rises
+       is dropped and may or may not set bit 4
    * - List write in the cycle of a swap
      - accepted, since ``mac_alloc_ready`` falls at the edge that samples
        an accepted swap. The write joins the list that becomes current,
@@ -540,7 +554,8 @@ Requests that meet
      - answered as usual, or with the error bit while the node still sees
        its core side in reset
    * - Report request during a core reset
-     - answered at once with ``mac_rpt_empty`` 1
+     - ``mac_rpt_ack`` rises with ``mac_rpt_empty`` 1 at the MAC edge after
+       the one that first samples the request
    * - Core reset during a report read
      - the read is answered with ``mac_rpt_empty`` 1, or with the word
        when the core had answered before the reset

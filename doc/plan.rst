@@ -131,8 +131,11 @@ held side forces low.
        cycles) after the reset ends.
      - The MAC side holds ``mac_alloc_ready`` low, ignores frame starts and
        forgets that entry 0 of the next list was written.
-       ``mac_alloc_bank`` follows the list select to 0. A report request
-       during the reset is answered at once with ``mac_rpt_empty`` set.
+       ``mac_alloc_bank`` follows the list select to 0 before the reset
+       ends, even at 40 ns, and ``mac_alloc_ready`` rises three MAC edges
+       after the later of ``rst_core_n`` and ``rst_mac_n`` rises. A report
+       request during the reset is answered by the MAC side alone, with
+       ``mac_rpt_empty`` set.
        Ring frames addressed to a node whose core side is in reset return
        with the error bit.
    * - ``rst_mac_n``
@@ -145,7 +148,9 @@ held side forces low.
        a read in flight is lost, and the report buffer keeps every other
        word.
    * - ``rst_ring_n``
-     - Every ring node is cleared. Frames on the ring are lost.
+     - Every ring node and the top's ``ring_out`` register are cleared, so
+       ``ring_out_valid`` is 0 while the ring domain is in reset. Frames on
+       the ring are lost.
      - The core keeps running. A register access in flight completes on
        the core side or not at all, and its response is lost.
 
@@ -433,15 +438,16 @@ gain is 13%. In the model the line is::
 
 ``g`` is ``exp(j 2 pi 24 / T_NOM)`` to 0.0093 degrees, so ``A[23]`` is the line
 turned by a fixed angle, and the angle is taken back in the CORDIC start
-value. Each part of the product is floored separately. ``|A|`` stays below
-295,000 for any input.
+value. The real and the imaginary part of ``A[n-1] g`` are each formed
+exactly and floored once. ``|A|`` stays below 295,000 for any input.
 
 A vectoring CORDIC of 8 steps gives angle and magnitude. It starts from
 ``(A_re >> 3, A_im >> 3)`` and the angle 53377. When the real part is
 negative, both parts are replaced by their ones' complement and 32768 is
 added to the angle. Step ``i`` (0 to 7) then adds or subtracts ``y >> i``,
 ``x >> i`` and the angle ``round(atan(2^-i) * 2^16 / (2 pi))`` (8192, 4836,
-2555, 1297, 651, 326, 163, 81) according to the sign of ``y``. The result is:
+2555, 1297, 651, 326, 163, 81) according to the sign of ``y`` (``y = 0``
+steps as a positive ``y``). The result is:
 
 - ``est_phase``, the final angle modulo 2^16, the symbol phase at the start
   of the burst's first word (U0.16)
@@ -724,8 +730,10 @@ in core cycles. Its words are the ADC words of frame cycles ``s`` to
 port's ``adc_sample`` pins when the counter reads ``c``. ``L`` is at least
 32. The next burst of the same port starts at least 4 cycles after the end
 of the previous one (the minimum guard time), so starts are at least 36
-cycles apart. The first 24 words of a burst are its estimator window, so
-the preamble must cover them.
+cycles apart. A burst whose words run past a frame start runs on to its
+last word, and the guard before the port's next burst is counted in core
+cycles across the frame start. The first 24 words of a burst are its
+estimator window, so the preamble must cover them.
 
 Burst control computes the counter's next value and compares it with
 ``s``, so the input stage registers the first word together with its
@@ -1181,12 +1189,12 @@ Gearbox
 -------
 
 The gearbox appends the valid soft symbols of each ``sym_`` word, lane 0
-first, to a bit queue and emits a 64-bit word, oldest bit in bit 0, each
-time 64 bits are queued. At the burst's last word the remaining bits are
-emitted in one more word padded with zeros. ``first`` marks the first word
-of a burst and ``last`` the final one. At most 60 bits enter per cycle, so
-one word per cycle is always enough and the gearbox is never
-back-pressured.
+first and each soft symbol bit 0 first, to a bit queue and emits a 64-bit
+word, oldest bit in bit 0, each time 64 bits are queued. At the burst's
+last word the remaining bits are emitted in one more word padded with
+zeros. ``first`` marks the first word of a burst and ``last`` the final
+one. At most 60 bits enter per cycle, so one word per cycle is always
+enough and the gearbox is never back-pressured.
 
 The queue holds less than 64 bits after every cycle. When the last word of
 a burst leaves more than 64 bits, one full word goes out in that cycle and

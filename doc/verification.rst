@@ -683,11 +683,10 @@ Not checked
   not state. ``BURSTS``, ``UNLOCKED`` and the port ``STATUS`` are checked
   only in runs with no reset after power-up, and the read-write registers
   keep their defaults in runs with a ring reset. ``UNLOCKED`` is not checked
-  in runs with late bursts, since the documents do not say whether a
-  discarded burst counts as unlocked.
+  in runs with late bursts.
 - A ``STATUS`` event and a write of 1 to the same bit in one cycle.
-- The ring's access time, which the interface gives only as about three
-  ring cycles.
+- The time of a ring access. The bench waits up to 200 ring cycles for an
+  answer and measures only the time of a forwarded frame.
 - List entries outside the rules: reserved bits, lengths below 32, starts
   closer than 36 cycles, sub-lists out of start order. Skipped entries
   placed ahead of later bursts are the one exception the cases use.
