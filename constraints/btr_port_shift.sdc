@@ -14,8 +14,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to the scan flops and clock gates are timed against its
+# budget below, and the capture paths at the shift clock with them.
 
 # DERATES
 set_timing_derate -early 0.95
@@ -61,6 +61,9 @@ set_input_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports $cor
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+# The enable also reaches the ring chain, so it has the same budget on clk_ring.
+set_input_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay {*}$ring_clock -min 0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports "scan_out\[$ring_chain\]"]

@@ -17,8 +17,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so that its paths to the scan flops and clock gates are timed against its
+# budget below, and the capture paths at the shift clock with them.
 
 # DERATES
 set_timing_derate -early 0.95
@@ -75,8 +75,13 @@ foreach partition $partitions {
     lappend chain_clock [expr {$chain == $port_chains - 1 ? "ring" : "core"}]
   }
 }
+# The enable reaches the chains of every clock, so it has the same budget on each.
 set_input_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+foreach domain {mac ring} {
+  set_input_delay {*}[set ${domain}_clock] -max [expr {0.50 * [set ${domain}_period]}] -add_delay [get_ports scan_en]
+  set_input_delay {*}[set ${domain}_clock] -min 0 -add_delay [get_ports scan_en]
+}
 foreach domain {core mac ring} {
   set period [set ${domain}_period]
   set clock [set ${domain}_clock]

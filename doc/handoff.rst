@@ -227,8 +227,9 @@ Notes on single views
 - The timing reports read each mode at each corner in a session of its
   own, on the routed netlist and its SPEF with the mode's SDC and its 5%
   derates, as sign-off does. Per path group (inputs, outputs, registers,
-  resets, SRAMs, the partitions' pins at the top, and each crossing, which
-  carries a maximum delay and no hold check) they give the worst setup and
+  resets, ``scan_en``, which has paths in shift mode only, SRAMs, the
+  partitions' pins at the top, and each crossing, which carries a maximum
+  delay and no hold check) they give the worst setup and
   hold path, and per clock the insertion delay, spread and slew at register,
   port-register, SRAM and partition clock pins. They judge nothing: slack
   is the sign-off command's. Register-to-register and SRAM slack equal

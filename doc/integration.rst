@@ -255,7 +255,7 @@ every output.
      - 50% (5 ns)
      - 50% (5 ns)
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the chain's clock (``scan_en`` on ``clk_core``)
+     - the chain's clock (``scan_en`` on each of them)
      - 50% of 10 ns in shift
      - 50% of 10 ns in shift
 
@@ -331,8 +331,10 @@ Scan and test
 The block is full scan. Every register is a scan flop, including the reset
 synchronizers, and no register has an asynchronous reset. Chains are
 stitched by location within one clock domain each, so no lockup latches
-are needed. In shift mode ``scan_en`` is 1 and every clock runs at 10 ns.
-Clock gates take ``scan_en`` as their test enable.
+are needed. In shift mode every clock runs at 10 ns, and ``scan_en`` is 1
+while the chains shift and 0 in each capture cycle. Clock gates take
+``scan_en`` as their test enable. In functional mode ``scan_en`` must be
+held at 0.
 
 .. list-table::
    :header-rows: 1

@@ -78,8 +78,10 @@ The three clocks are asynchronous to each other. Setup uncertainty is 3%
 of each period. Core timing is closed at the slow corner (SS, 0.63 V,
 100 C) with 5% on-chip variation, and hold also at the fast corner.
 
-There are two modes. In ``func`` the clocks run at the rates above. In
-``shift`` every clock runs at 10 ns and ``scan_en`` is 1. Each scan chain
+There are two modes. In ``func`` the clocks run at the rates above and
+``scan_en`` is 0. In ``shift`` every clock runs at 10 ns, and ``scan_en``
+is 1 while the chains shift and 0 in each capture cycle, so it is timed
+as an input on the clock of every chain that it enables. Each scan chain
 stays inside one clock domain, so no lockup latch is needed. There are no
 generated or divided clocks.
 

@@ -278,7 +278,7 @@ them and no other:
 Checks after layout
 ===================
 
-Four short scripts cover what the sign-off command does not, and
+Five short scripts cover what the sign-off command does not, and
 ``make signoff`` runs them after the command at each level. Each was seen
 to fail on a broken input before it was trusted.
 
@@ -325,6 +325,19 @@ to fail on a broken input before it was trusted.
        than 10 drivers that have a load are unannotated, fully or in part.
      - a renamed port, a renamed module, a missing SPEF, a partition SPEF
        with renamed nets, negative slack, a time-out
+   * - ``scripts/scan_enable.py``
+     - Paths from ``scan_en`` at each level, in both modes at SS and FF,
+       one session each on the final database and its SPEF. The sinks are
+       found in the netlist through the enable's buffers and inverters (the
+       scan flops' and clock gates' SE pins, and the partitions' pins at
+       the top). In shift mode ``scan_en`` must not be held, every sink
+       must have a setup and a hold path from it with no negative slack,
+       and its input delay on each clock must be at least half the period
+       with a minimum of 0. In functional mode the held value is reported.
+     - the shift constraints of releases 1.0 to 1.2, which hold
+       ``scan_en`` at 1 (no path), its budget on ``clk_core`` alone (84
+       sinks of the ring chain without a hold path), 40% on ``clk_ring``,
+       99% on ``clk_core`` (negative slack)
 
 ``scripts/timing_summary.py`` gathers the hand-off timing reports of a
 level (``flow/timing_report.tcl``, each mode at each corner in a session of

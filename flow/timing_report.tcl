@@ -61,6 +61,7 @@ set groups [list \
   outputs [list -to [all_outputs]] \
   registers [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
   resets [list -from [get_ports $async_ports]] \
+  "scan enable" [list -from [get_ports scan_en]] \
 ]
 if {[llength $sram_pins] > 0} {
   lappend groups srams [list -through $sram_pins]

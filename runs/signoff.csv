@@ -10,15 +10,15 @@ btr_port,bench_symbols_per_cycle_port3,11.7096
 btr_port,cell_area_um2,5581.94
 btr_port,core_area_um2,11349.7
 btr_port,die_area_um2,11827.3
-btr_port,excepted_endpoints,340
-btr_port,exceptions,14
+btr_port,excepted_endpoints,7656
+btr_port,exceptions,13
 btr_port,hold_slack_ns,0.005175
 btr_port,max_delays_ns,10.941
 btr_port,period_ns,0.941
 btr_port,power_mw,31.2656
 btr_port,setup_slack_ns,0.011088
 btr_port,synth_cells,38714
-btr_port,timed_endpoints,15316
+btr_port,timed_endpoints,18974
 btr_port,wire_length_um,141306
 btr_port_eco,bench_cycles,8380
 btr_port_eco,bench_steady_end_ns,3969.67
@@ -31,15 +31,15 @@ btr_port_eco,bench_symbols_per_cycle_port3,11.7096
 btr_port_eco,cell_area_um2,5602.54
 btr_port_eco,core_area_um2,11349.7
 btr_port_eco,die_area_um2,11827.3
-btr_port_eco,excepted_endpoints,340
-btr_port_eco,exceptions,14
+btr_port_eco,excepted_endpoints,7706
+btr_port_eco,exceptions,13
 btr_port_eco,hold_slack_ns,0.005175
 btr_port_eco,max_delays_ns,10.941
 btr_port_eco,period_ns,0.941
 btr_port_eco,power_mw,31.368
-btr_port_eco,setup_slack_ns,0.012829
+btr_port_eco,setup_slack_ns,0.012832
 btr_port_eco,synth_cells,38206
-btr_port_eco,timed_endpoints,15416
+btr_port_eco,timed_endpoints,19099
 btr_port_eco,wire_length_um,142414
 btr_port_eco2,bench_cycles,8380
 btr_port_eco2,bench_steady_end_ns,3969.67

@@ -43,6 +43,8 @@ summary() {
     exit 1
   fi
   step signoff_port_eco2 signoff run signoff/btr_port_eco2.toml
+  step scan_enable_port_eco2 $PYTHON scripts/scan_enable.py --level btr_port --out $BUILD/btr_port_eco2 \
+    --build $OWN/scan_enable_port_eco2
   step targets_port_eco2 $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_port \
     --odb $BUILD/btr_port_eco2/final.odb
   step scan_flush_port_eco2 $PYTHON scripts/scan_flush.py --level btr_port --netlist $BUILD/btr_port_eco2/final.v \
@@ -73,6 +75,8 @@ if ! "$MAKE" BUILD="$BUILD" "$BUILD/btr_top_eco/final.odb" top-eco2; then
   exit 1
 fi
 step signoff_top_eco2 signoff run signoff/btr_top_eco2.toml
+step scan_enable_top_eco2 $PYTHON scripts/scan_enable.py --level btr_top --out $BUILD/btr_top_eco2 \
+  --blocks $BUILD/btr_top_eco2/blocks --build $OWN/scan_enable_top_eco2
 step targets_top_eco2 $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_top \
   --odb $BUILD/btr_top_eco2/final.odb --partition-odb $BUILD/btr_port_eco2/final.odb
 step ir_budget_eco2 $PYTHON scripts/ir_budget.py --top $BUILD/signoff/btr_top_eco2 --partition $BUILD/signoff/btr_port_eco2

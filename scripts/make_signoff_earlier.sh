@@ -38,6 +38,7 @@ summary() {
 # These read the partition's files, the SRAM views and the RTL, which the top's build leaves as they are.
 (
   step signoff_port signoff run signoff/btr_port.toml
+  step scan_enable_port $PYTHON scripts/scan_enable.py --level btr_port --out $BUILD/btr_port --build $OWN/scan_enable_port
   step targets_port $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_port --odb $BUILD/btr_port/final.odb
   step scan_flush_port $PYTHON scripts/scan_flush.py --level btr_port --netlist $BUILD/btr_port/final.v \
     --chains $BUILD/btr_port/scan_chains.tsv --build $OWN/scan_port
@@ -51,6 +52,8 @@ partition_checks=$!
     exit 1
   fi
   step signoff_port_eco signoff run signoff/btr_port_eco.toml
+  step scan_enable_port_eco $PYTHON scripts/scan_enable.py --level btr_port --out $BUILD/btr_port_eco \
+    --build $OWN/scan_enable_port_eco
   step targets_port_eco $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_port \
     --odb $BUILD/btr_port_eco/final.odb
   step scan_flush_port_eco $PYTHON scripts/scan_flush.py --level btr_port --netlist $BUILD/btr_port_eco/final.v \
@@ -79,6 +82,8 @@ fi
     exit 1
   fi
   step signoff_top_eco signoff run signoff/btr_top_eco.toml
+  step scan_enable_top_eco $PYTHON scripts/scan_enable.py --level btr_top --out $BUILD/btr_top_eco \
+    --blocks $BUILD/btr_top_eco/blocks --build $OWN/scan_enable_top_eco
   step targets_top_eco $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_top \
     --odb $BUILD/btr_top_eco/final.odb --partition-odb $BUILD/btr_port_eco/final.odb
   step ir_budget_eco $PYTHON scripts/ir_budget.py --top $BUILD/signoff/btr_top_eco --partition $BUILD/signoff/btr_port_eco
@@ -90,6 +95,8 @@ fi
 ) &
 top_eco=$!
 step signoff_top signoff run signoff/btr_top.toml
+step scan_enable_top $PYTHON scripts/scan_enable.py --level btr_top --out $BUILD/btr_top --blocks $BUILD \
+  --build $OWN/scan_enable_top
 step targets_top $OPENROAD -python -no_init -exit scripts/check_targets.py --level btr_top --odb $BUILD/btr_top/final.odb \
   --partition-odb $BUILD/btr_port/final.odb
 step ir_budget $PYTHON scripts/ir_budget.py --top $BUILD/signoff/btr_top --partition $BUILD/signoff/btr_port

@@ -58,18 +58,19 @@ scheme = "synchroniser"
 from = ["u_ring.ack_level_reg", "u_ring.request_level_reg"]
 reason = "request and acknowledge levels of the ring node's handshake between clk_ring and clk_core"
 
+# Shift mode leaves scan_en free, so its capture cycles take the reset pins through the same synchronizers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_ring_reset.stage1_reg", "u_ring_reset_core.stage1_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the ring reset is asynchronous at the pin and is released through a synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage1_reg", "u_core_reset_ring.stage1_reg"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset is asynchronous at the pin and is released through a synchronizer in each domain"
 
 # The access words are held from the request until the acknowledge, and are read only behind the synchronized request.
