@@ -89,13 +89,17 @@ foreach {check delay} {setup max hold min} {
   }
   set untimed 0
   set failing 0
+  set misses [open $report_dir/${check}_misses.txt w]
   foreach sink $sinks {
     if {![dict exists $timed $sink]} {
       incr untimed
+      puts $misses "untimed\t$sink"
     } elseif {[dict get $timed $sink] < 0} {
       incr failing
+      puts $misses "[format %.1f [dict get $timed $sink]]\t$sink"
     }
   }
+  close $misses
   if {$worst eq ""} {
     row $check [dict size $timed] $untimed $failing none - - -
   } else {
