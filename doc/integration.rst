@@ -263,6 +263,17 @@ The ADC and FEC budgets hold in both modes. The reset pins are
 asynchronous, and inside the block each is bounded to one core period on
 its way to the synchronizers.
 
+In shift mode ``scan_en`` carries its budget on ``clk_core``, ``clk_mac``
+and ``clk_ring`` alike, because it enables chains of all three. In
+releases 1.0 and 1.1 every one of its sinks meets the budget. In release
+1.2 every sink meets it except the ring reset synchronizer's falling-edge
+second stage at each level (``u_ring_reset/reset_reg``), which takes
+``scan_en`` at the falling edge of ``clk_ring``. At SS the flat path from
+the top's ``scan_en`` pin to that flop in a partition misses by up to
+1,011 ps, so until the flop is taken off ``scan_en`` the tester must
+settle ``scan_en`` within 3.9 ns of a rising edge of ``clk_ring`` (figures
+and runs in Open and estimated figures).
+
 Resets
 ======
 
@@ -425,7 +436,9 @@ Both levels of release 1.1 give SIGNOFF PASS in the release run R21 and
 with ``--release`` (S15, S16), and flat timing across them passes in both
 modes. Both levels of release 1.2 give SIGNOFF PASS in the release run R24
 and with ``--release`` (S19, S20), and flat timing across them passes in
-both modes. What remains open:
+both modes. Those runs held ``scan_en`` at 1 in shift mode. With the shift
+constraints of this hand-off, which time it, both levels of release 1.2
+give SIGNOFF OPEN (S21, S22), open in ``slack`` alone. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +448,16 @@ both modes. What remains open:
      - Figure
      - Target
      - Run
+   * - ``scan_en`` at the falling-edge ring reset flop, release 1.2
+     - setup in shift mode -612 ps at SS in the partition, -581 ps at the
+       top's own flop, -907 ps at a partition's ``scan_en`` pin from the
+       top and -1,011 ps in flat timing. The flop takes ``scan_en`` half a
+       period after the edge
+       from which its budget counts, so no layout can meet it. The repair
+       is a metal-only ECO that ties the flop's SE high and takes its SI
+       from its own D net, which is not built
+     - 50% of 10 ns
+     - S21, S22, R25
    * - Hold cells at the top
      - 2,369 delay cells, most of them on the ADC inputs, which carry no
        minimum input delay; a chip that guarantees the ADC data a minimum

@@ -503,6 +503,46 @@ rest on its typical-only view and are estimates.
      - 0
      - 75,431 die
      - `r13_release_1_2_run`_
+   * - R25
+     - all six levels
+     - the Makefile's stages of releases 1.0 to 1.2 from an empty build folder on this machine (``3cf9878``), 2 h 17 m; the layouts on which S21 to S26 ran
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r14_scan_enable`_
+   * - S21
+     - ``btr_port_eco2``
+     - sign-off of R25 with ``scan_en`` timed in shift mode, recorded: SIGNOFF OPEN, 28 checks pass, ``slack`` open (the falling-edge ring reset flop, -612.5 ps in shift at SS; func +12.8 ps)
+     - -612.5
+     - -612.5
+     - +5.2
+     -
+     - 0
+     - 5,627.4
+     - `r14_scan_enable`_
+   * - S22
+     - ``btr_top_eco2``
+     - sign-off of R25 with ``scan_en`` timed in shift mode, recorded: SIGNOFF OPEN, 29 checks pass, ``slack`` open (the partitions' ``scan_en`` pins and the top's falling-edge ring reset flop, -907.2 ps in shift at SS; func +37.6 ps) and ``levels`` open
+     - -907.2
+     - -3,756
+     - +5.5
+     -
+     - 0
+     - 75,431 die
+     - `r14_scan_enable`_
+   * - S23 to S26
+     - releases 1.0 and 1.1
+     - ``signoff run --only timing --record`` of R25's ``btr_port``, ``btr_port_eco``, ``btr_top`` and ``btr_top_eco`` with ``scan_en`` timed: every timing check passes; timed and excepted endpoints recorded anew
+     - +11.1, +12.8, +14.0, +33.7
+     - 0
+     - +5.2, +5.2, +5.5, +5.5
+     -
+     -
+     -
+     - `r14_scan_enable`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -517,6 +557,7 @@ rest on its typical-only view and are estimates.
 .. _r11_release_1_1_run: r11_release_1_1_run.rst
 .. _r12_release_1_2: r12_release_1_2.rst
 .. _r13_release_1_2_run: r13_release_1_2_run.rst
+.. _r14_scan_enable: r14_scan_enable.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
@@ -533,6 +574,11 @@ commit ``56c79c6``: ``make signoff`` on a fresh clone of it gave SIGNOFF
 PASS at both release 1.2 levels from an empty build folder, with every own
 check passing, exit 0 in 3 h 55 m (R24), and ``signoff run --release``
 passes on both levels of that build (S19, S20; `r13_release_1_2_run`_).
+Its shift constraints held ``scan_en`` at 1. With shift mode timing
+``scan_en``, the sign-off of release 1.2's layouts rebuilt on this machine
+(R25) is SIGNOFF OPEN at both levels (S21, S22), because the falling-edge
+ring reset flop takes ``scan_en`` half a period after the edge from which
+its budget counts (`r14_scan_enable`_).
 
 Release 1.1
 -----------

@@ -41,21 +41,47 @@ the ECOs were made (R22, R23) and every sign-off figure equals S17's and
 S18's, so the figures below, with their runs, are those that `make
 signoff` reproduces.
 
+Release 1.2's shift constraints held `scan_en` at 1, so no sign-off run
+timed the paths from it to the scan flops' and clock gates' enables. Shift
+mode now leaves `scan_en` free and times it on the clock of every chain
+that it enables, with the plan's budget of half the 10 ns period, at both
+levels and in every sign-off configuration, and `scripts/scan_enable.py`
+checks that every sink has a setup and a hold path within that budget.
+The layouts are unchanged. On release 1.2's layouts, rebuilt on this
+machine from an empty build folder (R25), sign-off with these constraints
+gives SIGNOFF OPEN at `btr_port_eco2` (S21, 28 checks pass) and at
+`btr_top_eco2` (S22, 29 checks pass), open in `slack` and, since the
+partition is open, in `levels`. Every
+sink meets the budget except the ring reset synchronizer's falling-edge
+second stage, which release 1.2 added at each level. That flop takes
+`scan_en` at the falling edge of `clk_ring`, half a period after the edge
+from which the budget counts, and misses by 612 ps at SS in the partition
+and 581 ps at the top, where the partitions' `scan_en` pins miss by up to
+907 ps. No layout can meet that. The metal-only repair
+in the run record `runs/r14_scan_enable.rst` is not built, and the misses
+stand in `signoff/pending`. Releases 1.0 and 1.1 meet the budget at every
+sink. The figures of S21 and S22 and of the checks of our own on R25
+replace S17's and S18's where the table names them. The rest of S21's and
+S22's figures equal S17's and S18's, except that R25's partition differs
+slightly from the one signed off in S17 (0.004 ps of setup slack, 0.2 ps
+of port skew, 1 um of wire and 0.3 uW of power; run record R25).
+
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
 | Ring frame in the first ring cycle after `rst_ring_n` rises | taken, whichever half of the cycle the pin rose in (interface, Requests that meet) | taken: bench `test=resets_mid` (frame 0 at MAC edge 456) and 28 ring reset events in `test=reset_min +cross=ring` fail on 1.1 and pass on 1.2 | S17, S18 bench |
 | Start phase of a weak return, loop-timed ONU | within 1/8 symbol for returns up to 680 frames (85 ms) later (plan, Frame reference; review finding R4-3) | within 0.008 symbol in the model's table, as release 1.1 | model |
 | Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S17 bench `test=workload` |
-| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | setup +12.8 ps (SS), hold +5.2 ps (FF) | S17 |
-| Timing, top on the partition's views | 941 ps, no miss | setup +37.6 ps (SS), hold +5.5 ps (FF) (release 1.1: +33.7 and +5.5 ps) | S18 |
-| Port-register skew, top | 5% of the period (47.05 ps) | 38.4 ps (SS), 31.8 ps (TT), 27.3 ps (FF), none over (release 1.1: 40.9 ps at SS) | S18 |
+| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | func: setup +12.8 ps (SS), hold +5.2 ps (FF); shift: one miss, below | S21 |
+| Timing, top on the partition's views | 941 ps, no miss | func: setup +37.6 ps (SS), hold +5.5 ps (FF) (release 1.1: +33.7 and +5.5 ps); shift: five misses, below | S22 |
+| `scan_en` to the scan flops' and clock gates' enables, shift mode | half the 10 ns period on each chain's clock, setup and hold, every sink | partition: 3,682 of 3,683 sinks, hold +23.5 ps (FF); the falling-edge ring reset flop misses setup by 612 ps (SS). Top: 2,353 of 2,358, hold +28.6 ps (FF); its own falling-edge flop misses by 581 ps and the partitions' `scan_en` pins by up to 903 ps (SS). Releases 1.0 and 1.1 meet it at every sink | S21, own (R25) |
+| Port-register skew, top | 5% of the period (47.05 ps) | func: 38.4 ps (SS), 31.8 ps (TT), 27.3 ps (FF), none over (release 1.1: 40.9 ps at SS); shift: 38.4 ps (SS) against 500 ps | S22 |
 | Clock-pin slew, top | at most 60 ps at TT | 42.7 ps, none over | S18 |
 | `clk_core` trunk pins of the top | not checked by sign-off | 53 ps or less at SS in the trace session (release 1.1: 130 to 165 ps at five pins) | R23 |
 | Data-pin slew, top | Liberty's 0.32 ns | 0.270 ns at SS, none over | S18 |
 | Top die area | at most 76,500 um2 | 75,431 um2 (385.344 x 195.75 um), unchanged | S18 |
 | Static IR drop, top, from the bumps | at most 1.6% | 1.33% (9.33 mV) VDD, 1.30% (9.08 mV) VSS | S18 |
 | Top and partition drop at 1.25 times the power | at most 21 mV | 17.08 mV VDD, 16.57 mV VSS (top 9.33 and 9.08 mV plus partition 4.33 and 4.18 mV, times 1.25) | own |
-| Flat timing across the levels | no miss | setup +15.4 ps (SS), hold +5.2 ps (FF), both modes, 0 drivers unannotated; the tied-low clock pins of the spare flops are left out |  own |
+| Flat timing across the levels | no miss | func: setup +15.4 ps (SS), hold +5.2 ps (FF); shift: hold +5.2 ps (FF), and setup misses at the five falling-edge ring reset flops, worst -1,011 ps (SS, `scan_en` to `u_port1`'s); 0 drivers unannotated; the tied-low clock pins of the spare flops are left out | own (R25) |
 | DRC, routing, LVS, top | no class beyond a stock block's | 0 DRC markers, 0 routing faults, LVS pass | S18 |
 | Frozen layout, ECO against release 1.1 | pins, pin order, outline, placement, clock tree kept but for the listed cells | partition: 196 added (spares), 1 resized (the ring reset flop), 0 moved, 60 nets rerouted; top: 322 added (spares and nine trunk buffers), 5 resized (the ring reset flop and four trunk buffers, three of them moved up to 1.4 um), 0 removed, 95 nets rerouted | S17, S18 |
 | Gate-level runs, crossings, equivalence, top | pass | pass | S18 |
@@ -66,7 +92,7 @@ signoff` reproduces.
 | Scan flush | every chain | 12 of 12 (partition, the ring chain through 81 shifts for 82 flops), 56 of 56 (top) | own |
 | Four-state reset | no control output unknown | none at either level | own |
 | Clock-pin slew, partition | at most 60 ps at TT | 27.0 ps, none over | S17 |
-| Port-register skew, partition | 5% of the period (47.05 ps) | 23.7 ps (SS), 17.7 ps (TT), 15.8 ps (FF) | S17 |
+| Port-register skew, partition | 5% of the period (47.05 ps) | func: 23.5 ps (SS), 17.5 ps (TT), 15.8 ps (FF); shift, where every scan flop is a port register: 46.2 ps (SS) against 500 ps | S21 |
 | Partition utilization | 56% on the final routed partition | 56.69% (6,434.0 of 11,349.7 um2), spares included | own |
 | Partition die area | at most 11,921 um2 | 11,827 um2 (86.40 x 136.89 um), unchanged | S17 |
 | Static IR drop, partition | at most 0.8% | 0.62% (4.33 mV) VDD, 0.60% (4.18 mV) VSS | S17 |
@@ -134,7 +160,7 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 | `make eco`, `make top-eco` | release 1.1: the patched copy (`make eco-src`), its synthesis, the changed registers, the ECO on release 1.0's routed partition and its finish and views (`build/btr_port_eco`); then the top's ECO on release 1.0's routed top with those views (`build/btr_top_eco`). Both need `make port top` first |
 | `make port-eco2`, `make top-eco2` | release 1.2: the patched copy (`make eco2-src`), both levels' synthesis and miter against release 1.1 (`make eco2-registers`), the ECO with the spare cells on release 1.1's routed partition, its finish and views (`build/btr_port_eco2`); then the top's ECO with the trunk fix on release 1.1's routed top (`build/btr_top_eco2`). Both need release 1.1's levels first |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, each mode's SDC and timing reports of each mode at each corner, of release 1.0 in `build/handoff/btr_port` and `btr_top`, of release 1.1 in `build/handoff/btr_port_eco` and `btr_top_eco`, and of release 1.2 in `build/handoff/btr_port_eco2` and `btr_top_eco2` with the spare cell tables |
-| `make signoff` | rebuilds release 1.0's levels, applies release 1.1's and 1.2's ECOs, then runs `signoff run` on release 1.2's two configurations and the checks of our own (scan flush, four-state reset, layout targets, IR budget, flat timing) at its levels; fails if any fails |
+| `make signoff` | rebuilds release 1.0's levels, applies release 1.1's and 1.2's ECOs, then runs `signoff run` on release 1.2's two configurations and the checks of our own (scan flush, four-state reset, layout targets, IR budget, flat timing, paths from `scan_en`) at its levels; fails if any fails |
 | `make signoff-earlier` | the same for release 1.0's and 1.1's four configurations, as release 1.1's run R21 did |
 | `python3 model/gen_cases.py` | regenerates release 1.0's cases in `tests/cases` from the reference model; `--release 1.1 --out DIR --patch eco/cases.patch` writes release 1.1's, and `--release 1.2 --out DIR --patch eco2/cases.patch` release 1.2's |
 | `python3 model/start_phase.py` | the start-phase table of the plan (Frame reference), in `model/` |
@@ -190,7 +216,26 @@ levels must be cleaned (`make clean-port clean-top`).
 
 ## Open items
 
-`signoff/pending` is empty. These remain open, each recorded in `runs/`:
+`signoff/pending` lists the shift-mode setup misses of release 1.2 at both
+levels, which are open. These remain open, each recorded in `runs/`:
+
+- `scan_en` reaches the ring reset synchronizer's falling-edge second
+  stage, which release 1.2 added at each level, half a period after the
+  rising edge from which its budget counts. Sign-off misses setup in shift
+  mode at every corner (S21: -612.5 ps at SS in the partition; S22:
+  -907.2 ps at SS at a partition's `scan_en` pin, and -580.9 ps at the
+  top's own flop in our own check), flat timing misses by up to 1,011 ps,
+  and our own `scan_en` check fails at both levels. No layout can meet
+  it. The metal-only repair, which restitches the ring chain so that the
+  flop's SI is its own D net and ties its SE high from a spare tie cell,
+  is described in `runs/r14_scan_enable.rst` and not built. Until then
+  `make signoff` fails on those three checks, and a tester must settle
+  `scan_en` within 3.9 ns of a rising edge of `clk_ring`
+- R25, built on this machine, gives release 1.0's levels and release 1.1's
+  top with the recorded timing figures, but its release 1.1 and 1.2
+  partitions differ slightly from the builds where they were signed off
+  (0.004 ps of setup slack, 0.2 ps of port skew, 1 um of wire). The first
+  stage that differs was not found
 
 - the SDC views that the flow writes list the two SRAM derates in either
   order from one session to the next (R24). The constraints are the same,
