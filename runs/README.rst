@@ -535,7 +535,7 @@ rest on its typical-only view and are estimates.
      - `r14_scan_enable`_
    * - S23 to S26
      - releases 1.0 and 1.1
-     - ``signoff run --only timing --record`` of R25's ``btr_port``, ``btr_port_eco``, ``btr_top`` and ``btr_top_eco`` with ``scan_en`` timed: every timing check passes; timed and excepted endpoints recorded anew
+     - ``signoff run --only timing --record`` and ``--only crossings`` of R25's ``btr_port``, ``btr_port_eco``, ``btr_top`` and ``btr_top_eco`` with ``scan_en`` timed: every timing and crossing check passes; timed and excepted endpoints recorded anew
      - +11.1, +12.8, +14.0, +33.7
      - 0
      - +5.2, +5.2, +5.5, +5.5

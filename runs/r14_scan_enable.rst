@@ -67,7 +67,10 @@ The miss
 ========
 
 With the mended constraints every sink of releases 1.0 and 1.1 meets the
-budget, and so does every sink of release 1.2 but one at each level: the
+budget, and their four configurations pass every timing check and
+``crossings`` (S23 to S26: ``--only timing --record`` and ``--only
+crossings`` on R25; their other checks and flat timing were not run
+again), and so does every sink of release 1.2 but one at each level: the
 second stage of the ring domain's reset synchronizer, which release 1.2
 made a falling-edge flop (``SDFLx1``) so that the ring nodes leave reset
 half a cycle earlier. That flop takes its SE pin at the falling edge of

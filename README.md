@@ -37,34 +37,33 @@ at `btr_port_eco2` (30 checks) and `btr_top_eco2` (32 checks) with
 every check of our own passing, exit 0 in 3 h 55 m (R24 in `runs/`).
 `signoff run --release` passes on both levels of that build (S19, S20).
 Every stage output of R24 is the same as on the development build where
-the ECOs were made (R22, R23) and every sign-off figure equals S17's and
-S18's, so the figures below, with their runs, are those that `make
-signoff` reproduces.
+the ECOs were made (R22, R23), and every sign-off figure equals S17's and
+S18's. The shift constraints of those runs held `scan_en` at 1.
 
-Release 1.2's shift constraints held `scan_en` at 1, so no sign-off run
-timed the paths from it to the scan flops' and clock gates' enables. Shift
-mode now leaves `scan_en` free and times it on the clock of every chain
-that it enables, with the plan's budget of half the 10 ns period, at both
-levels and in every sign-off configuration, and `scripts/scan_enable.py`
-checks that every sink has a setup and a hold path within that budget.
-The layouts are unchanged. On release 1.2's layouts, rebuilt on this
-machine from an empty build folder (R25), sign-off with these constraints
-gives SIGNOFF OPEN at `btr_port_eco2` (S21, 28 checks pass) and at
-`btr_top_eco2` (S22, 29 checks pass), open in `slack` and, since the
-partition is open, in `levels`. Every
-sink meets the budget except the ring reset synchronizer's falling-edge
-second stage, which release 1.2 added at each level. That flop takes
-`scan_en` at the falling edge of `clk_ring`, half a period after the edge
-from which the budget counts, and misses by 612 ps at SS in the partition
-and 581 ps at the top, where the partitions' `scan_en` pins miss by up to
-907 ps. No layout can meet that. The metal-only repair
-in the run record `runs/r14_scan_enable.rst` is not built, and the misses
-stand in `signoff/pending`. Releases 1.0 and 1.1 meet the budget at every
-sink. The figures of S21 and S22 and of the checks of our own on R25
-replace S17's and S18's where the table names them. The rest of S21's and
-S22's figures equal S17's and S18's, except that R25's partition differs
+Shift mode now leaves `scan_en` free and times it on the clock of every
+chain that it enables, with the plan's budget of half the 10 ns period, at
+both levels and in every sign-off configuration, and
+`scripts/scan_enable.py` checks that every sink of `scan_en` has a setup
+and a hold path within that budget. With these constraints, sign-off of
+release 1.2's unchanged layouts, rebuilt on this machine from an empty
+build folder (R25), gives SIGNOFF OPEN at `btr_port_eco2` (S21, 28 checks
+pass) and at `btr_top_eco2` (S22, 29 checks pass), open in `slack` and, at
+the top, in `levels`, since the partition is open. Every sink meets the
+budget except the ring reset synchronizer's falling-edge second stage,
+which release 1.2 added at each level. That flop takes `scan_en` at the
+falling edge of `clk_ring`, half a period after the edge from which the
+budget counts, and misses by 612 ps at SS in the partition and 581 ps at
+the top, where the partitions' `scan_en` pins miss by up to 907 ps. No
+layout can meet that. The metal-only repair in the run record
+`runs/r14_scan_enable.rst` is not built, the misses stand in
+`signoff/pending`, and `make signoff` fails on our own `scan_en` check and
+on flat timing. Releases 1.0 and 1.1 meet the budget at every sink.
+
+The table gives S21's and S22's figures and those of our own checks on
+R25 where it names those runs, and S17's and S18's elsewhere. S21 and S22
+give the same figures as S17 and S18 except that R25's partition differs
 slightly from the one signed off in S17 (0.004 ps of setup slack, 0.2 ps
-of port skew, 1 um of wire and 0.3 uW of power; run record R25).
+of port skew, 1 um of wire and 0.3 uW of power).
 
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
@@ -105,8 +104,9 @@ Release 1.1 is commit `2f84e76`: `make signoff` on a fresh clone of it
 rebuilt release 1.0 and both ECOs from an empty build folder and gave
 SIGNOFF PASS at all four levels with every check of our own (R21 in
 `runs/`), and `signoff run --release` passes on both of its levels (S15,
-S16). `make signoff-earlier` repeats that run. Its figures are in the run
-record `runs/r11_release_1_1_run.rst`. Flat timing on release 1.1 read
+S16). `make signoff-earlier` repeats that run with the current
+constraints and checks (not yet run, Open items). R21's figures are in the
+run record `runs/r11_release_1_1_run.rst`. Flat timing on release 1.1 read
 hold +4.6 ps at FF in R21 and in a second build from an empty folder here,
 and +4.3 ps in a build of the same commit on another machine; the cause is
 not found (below, Open items).
@@ -231,6 +231,10 @@ levels, which are open. These remain open, each recorded in `runs/`:
   is described in `runs/r14_scan_enable.rst` and not built. Until then
   `make signoff` fails on those three checks, and a tester must settle
   `scan_en` within 3.9 ns of a rising edge of `clk_ring`
+- `make signoff-earlier` was not run with the shift constraints that time
+  `scan_en`. On R25, the timing and crossing checks of its four
+  configurations pass (S23 to S26), and so does our own `scan_en` check at
+  each of their levels
 - R25, built on this machine, gives release 1.0's levels and release 1.1's
   top with the recorded timing figures, but its release 1.1 and 1.2
   partitions differ slightly from the builds where they were signed off
