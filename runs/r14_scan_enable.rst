@@ -141,7 +141,37 @@ first stage comes first, the second stage's SI can take its own D net
 tie cell, so the flop always takes that net and ``scan_en`` no longer
 reaches it. The chain after it takes the ring reset net, which keeps the
 chain's inversion count. Function, chain length and the flops' places are
-unchanged. This ECO is not built. The three setup items of each level
+unchanged. At the top the chain after the first stage takes it through a
+hold buffer (``u_ring/hold3936``), whose input moves to the ring reset net
+instead.
+
+We tried the change on copies of R25's final netlists, edited as text
+(not in the tree) at three pins a level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Partition, from and to
+     - Top, from and to
+   * - ``u_ring_reset/reset_reg/SE``
+     - ``net176`` to ``1'b1``
+     - ``net65`` to ``1'b1``
+   * - ``u_ring_reset/reset_reg/SI``
+     - ``u_ring/_010_`` to ``u_ring_reset/stage1``
+     - ``u_ring/u_ack_sync/_1_`` to ``u_ring_reset/stage1``
+   * - ``u_ring_reset/stage1_reg/SI``
+     - ``u_ring_reset/_1_`` to ``u_ring/_010_``
+     - ``u_ring_reset/_1_`` to ``u_ring/u_ack_sync/_1_``
+   * - the next flop's SI, or the hold buffer's input at the top
+     - ``u_ring_reset/_2_`` to ``ring_reset``
+     - ``u_ring_reset/_2_`` to ``ring_reset``
+
+``scripts/scan_flush.py`` passes on them with the release's chain tables,
+12 of 12 chains in the partition and 56 of 56 at the top, so the chain
+length, order and inversion count are kept. In the layout the constant
+comes from a spare ``TIEHIx1``, of which every spare cluster holds one.
+This ECO is not built. The three setup items of each level
 stand in ``signoff/pending``, the top's ``levels`` item is open because
 the partition is, and ``make signoff`` fails on our own ``scan_en`` check
 at both levels and on flat timing.

@@ -228,7 +228,9 @@ levels, which are open. These remain open, each recorded in `runs/`:
   and our own `scan_en` check fails at both levels. No layout can meet
   it. The metal-only repair, which restitches the ring chain so that the
   flop's SI is its own D net and ties its SE high from a spare tie cell,
-  is described in `runs/r14_scan_enable.rst` and not built. Until then
+  is described in `runs/r14_scan_enable.rst`. On copies of the final
+  netlists so edited, the scan flush passes at both levels, but the ECO
+  is not built. Until then
   `make signoff` fails on those three checks, and a tester must settle
   `scan_en` within 3.9 ns of a rising edge of `clk_ring`
 - `make signoff-earlier` was not run with the shift constraints that time
