@@ -59,8 +59,10 @@ layout can meet that. The metal-only repair in the run record
 `signoff/pending`, and `make signoff` fails on our own `scan_en` check and
 on flat timing. Releases 1.0 and 1.1 meet the budget at every sink.
 
-The table gives S21's and S22's figures and those of our own checks on
-R25 where it names those runs, and S17's and S18's elsewhere. S21 and S22
+S21 and S22 ran with the constraints and configurations of commit
+`25c15c2`, which later commits keep. The table gives S21's and S22's
+figures and those of our own checks on R25 where it names those runs, and
+S17's and S18's elsewhere. S21 and S22
 give the same figures as S17 and S18 except that R25's partition differs
 slightly from the one signed off in S17 (0.004 ps of setup slack, 0.2 ps
 of port skew, 1 um of wire and 0.3 uW of power).
