@@ -42,10 +42,9 @@ budgets now refer to ``u_reports/drops[0]_reg`` and the partition's
 derates in the SDC views may stand in either order from one build to the
 next.
 
-The shift-mode SDC views no longer hold ``scan_en`` at 1. They time it on
-every chain's clock with half the period as its budget, the same change as
-in the shift constraints of releases 1.0 and 1.1. The other views are
-unchanged. With these constraints both release 1.2 levels give SIGNOFF
+The shift-mode SDC views leave ``scan_en`` free and time it on every
+chain's clock with half the period as its budget, as the shift constraints
+of releases 1.0 and 1.1 do. The other views are as R24 built them. With these constraints both release 1.2 levels give SIGNOFF
 OPEN (S21, S22), because ``scan_en`` reaches the falling-edge ring reset
 flops too late (Temagami-BTR integration notes, Port budgets).
 

@@ -438,7 +438,8 @@ modes. Both levels of release 1.2 give SIGNOFF PASS in the release run R24
 and with ``--release`` (S19, S20), and flat timing across them passes in
 both modes. Those runs held ``scan_en`` at 1 in shift mode. With the shift
 constraints of this hand-off, which time it, both levels of release 1.2
-give SIGNOFF OPEN (S21, S22), open in ``slack`` alone. What remains open:
+give SIGNOFF OPEN (S21, S22), open in ``slack`` and, at the top, in
+``levels``, since the partition is open. What remains open:
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +453,8 @@ give SIGNOFF OPEN (S21, S22), open in ``slack`` alone. What remains open:
      - setup in shift mode -612 ps at SS in the partition, -581 ps at the
        top's own flop, -907 ps at a partition's ``scan_en`` pin from the
        top and -1,011 ps in flat timing. The flop takes ``scan_en`` half a
-       period after the edge
-       from which its budget counts, so no layout can meet it. The repair
+       period after the edge from which its budget counts, so no layout
+       can meet it. The repair
        is a metal-only ECO that ties the flop's SE high and takes its SI
        from its own D net, which is not built
      - 50% of 10 ns
