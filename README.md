@@ -232,8 +232,8 @@ levels, which are open. These remain open, each recorded in `runs/`:
   flop's SI is its own D net and ties its SE high from a spare tie cell,
   is described in `runs/r14_scan_enable.rst`. On copies of the final
   netlists so edited, the scan flush passes at both levels, but the ECO
-  is not built. Until then
-  `make signoff` fails on those three checks, and a tester must settle
+  is not built. Until it is, `make signoff` fails on our own `scan_en`
+  check at both levels and on flat timing, and a tester must settle
   `scan_en` within 3.9 ns of a rising edge of `clk_ring`
 - `make signoff-earlier` was not run with the shift constraints that time
   `scan_en`. On R25, the timing and crossing checks of its four
@@ -244,7 +244,6 @@ levels, which are open. These remain open, each recorded in `runs/`:
   partitions differ slightly from the builds where they were signed off
   (0.004 ps of setup slack, 0.2 ps of port skew, 1 um of wire). The first
   stage that differs was not found
-
 - the SDC views that the flow writes list the two SRAM derates in either
   order from one session to the next (R24). The constraints are the same,
   but the files are not equal byte for byte between builds
