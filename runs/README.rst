@@ -543,6 +543,16 @@ rest on its typical-only view and are estimates.
      -
      -
      - `r14_scan_enable`_
+   * - R26
+     - releases 1.0 and 1.1
+     - ``make signoff-earlier`` at ``578d67e`` on R25's databases: SIGNOFF PASS at ``btr_port``, ``btr_port_eco``, ``btr_top`` and ``btr_top_eco`` (29, 31, 31 and 32 checks, ``record`` passing), all 24 own checks pass, exit 0; flat hold of release 1.1 +4.3 ps (R21: +4.6)
+     - +11.1, +12.8, +14.0, +33.7
+     - 0
+     - +5.2, +5.2, +5.5, +5.5
+     -
+     - 0
+     -
+     - `r14_scan_enable`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst

@@ -69,8 +69,8 @@ The miss
 With the mended constraints every sink of releases 1.0 and 1.1 meets the
 budget, and their four configurations pass every timing check and
 ``crossings`` (S23 to S26: ``--only timing --record`` and ``--only
-crossings`` on R25; their other checks and flat timing were not run
-again), and so does every sink of release 1.2 but one at each level: the
+crossings`` on R25, and the whole of ``make signoff-earlier`` in R26
+below), and so does every sink of release 1.2 but one at each level: the
 second stage of the ring domain's reset synchronizer, which release 1.2
 made a falling-edge flop (``SDFLx1``) so that the ring nodes leave reset
 half a cycle earlier. That flop takes its SE pin at the falling edge of
@@ -259,6 +259,31 @@ whose views carry the arc to the partition's falling-edge flop.
      - -669.5
      - -559.5
      - -499.8
+
+Releases 1.0 and 1.1 (R26)
+==========================
+
+``make signoff-earlier`` at commit ``578d67e``, on R25's databases, ran the
+full sign-off of the four configurations of releases 1.0 and 1.1 with the
+shift constraints that time ``scan_en``, and every check of our own, in
+about 1 h 10 m with exit 0::
+
+    SIGNOFF PASS btr_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS btr_port_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS btr_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS btr_top_eco: 32 passed; not applicable: antenna, faults
+
+All 24 checks of our own pass, the ``scan_en`` check at all four levels
+among them. Flat timing reads setup +14.0 ps and hold +2.2 ps for release
+1.0, as R21 did. For release 1.1 it reads setup +15.4 ps and hold +4.3 ps
+at FF in both modes, where R21 read +4.6 ps and a build on another machine
++4.3 ps, so this machine builds release 1.1's partition as that one did::
+
+    mode  corner  setup WNS           TNS   viol  hold WNS           TNS   viol  unannotated  unloaded  time s  verdict
+    func  SS           15.4           0.0      0      21.1           0.0      0         0/10       648     175  PASS
+    func  FF          262.4           0.0      0       4.3           0.0      0         0/10       648     175  PASS
+    shift SS         3499.6           0.0      0      21.1           0.0      0         0/10       648     175  PASS
+    shift FF         4059.4           0.0      0       4.3           0.0      0         0/10       648     171  PASS
 
 Checks of our own
 =================

@@ -107,11 +107,12 @@ rebuilt release 1.0 and both ECOs from an empty build folder and gave
 SIGNOFF PASS at all four levels with every check of our own (R21 in
 `runs/`), and `signoff run --release` passes on both of its levels (S15,
 S16). `make signoff-earlier` repeats that run with the current
-constraints and checks (not yet run, Open items). R21's figures are in the
-run record `runs/r11_release_1_1_run.rst`. Flat timing on release 1.1 read
-hold +4.6 ps at FF in R21 and in a second build from an empty folder here,
-and +4.3 ps in a build of the same commit on another machine; the cause is
-not found (below, Open items).
+constraints and checks. At commit `578d67e`, on R25's databases, it gave
+SIGNOFF PASS at all four levels of releases 1.0 and 1.1 with all 24 checks
+of our own passing, `scan_en` included, exit 0 (R26). R21's figures are in
+the run record `runs/r11_release_1_1_run.rst`. Flat timing on release 1.1 read
+hold +4.6 ps at FF in R21, and +4.3 ps on two other machines, this one
+included (R26); the cause is not found (below, Open items).
 
 Release 1.0 is commit `4ed3ccb`, signed off as S9 and S12, and rebuilt
 from an empty build folder with its figures exactly (R18). Its targets are
@@ -235,28 +236,20 @@ levels, which are open. These remain open, each recorded in `runs/`:
   is not built. Until it is, `make signoff` fails on our own `scan_en`
   check at both levels and on flat timing, and a tester must settle
   `scan_en` within 3.9 ns of a rising edge of `clk_ring`
-- `make signoff-earlier` was not run with the shift constraints that time
-  `scan_en`. On R25, the timing and crossing checks of its four
-  configurations pass (S23 to S26), and so does our own `scan_en` check at
-  each of their levels
-- R25, built on this machine, gives release 1.0's levels and release 1.1's
-  top with the recorded timing figures, but its release 1.1 and 1.2
-  partitions differ slightly from the builds where they were signed off
-  (0.004 ps of setup slack, 0.2 ps of port skew, 1 um of wire). The first
-  stage that differs was not found
 - the SDC views that the flow writes list the two SRAM derates in either
   order from one session to the next (R24). The constraints are the same,
   but the files are not equal byte for byte between builds
-- two builds of release 1.1 from empty folders disagree in flat timing:
-  hold +4.6 ps at FF (`scan_in[18]` into
-  `u_port0/u_control/pend_values[28]_reg/SI`) here in R21 and in a second
-  build on this machine, +4.3 ps in a build on another machine. Every
-  stage output of the two builds here (netlists, DEFs, SPEFs, views,
-  sign-off's own parasitics) is the same, as it is in a third (T1), and flat timing repeats +4.6 ps
-  with the system Python in an empty environment and with one STA thread,
-  so the first stage that differs was not found (run record
-  `runs/r12_release_1_2.rst`). Flat timing is the only figure that the
-  standalone `sta` binary computes; the README quotes it as measured here
+- builds of the same commits differ slightly between machines from release
+  1.1's partition on. Release 1.1's flat hold at FF (`scan_in[18]` into
+  `u_port0/u_control/pend_values[28]_reg/SI`) read +4.6 ps in R21 and in
+  two more builds on the machine where releases 1.1 and 1.2 were made, and
+  +4.3 ps on another machine and in R26 on this one. R25 on this machine
+  gives release 1.0's levels and release 1.1's top with their recorded
+  timing figures, but its release 1.1 and 1.2 partitions differ from the
+  signed-off builds by 0.003 to 0.004 ps of setup slack, 0.2 ps of port
+  skew and 1 um of wire. The old builds' files are not on this machine, so
+  the first stage that differs was not found (run records
+  `runs/r12_release_1_2.rst`, `runs/r14_scan_enable.rst`)
 - the top's hold repair takes 2,369 `HB4xp67` delay cells where a few
   hundred were aimed for. The ADC and soft-symbol inputs carry no minimum
   input delay against the mean clock arrival, and at FF the check's 5%
