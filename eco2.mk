@@ -97,8 +97,8 @@ $(TOP_ECO2_VIEWS) &: $(call stamp,$(TOP_ECO2_BLOCKS)/btr_port)
 $(eval $(call release_stamp_rule,$(TOP_ECO2_BLOCKS)/btr_port,,$(TOP_ECO2_VIEW_FILES),$(top_eco2_views_command)))
 
 # OPENROAD STAGES
-# $(call eco2_command,LEVEL,THREAD KEY,SCRIPT,ENVIRONMENT)
-eco2_command = $(strip DESIGN=$(1) OUT=$(ECO2_FOLDER_$(1))/ THREADS=$(call threads,$(1)_eco2,$(2)) \
+# $(call eco2_command,LEVEL,THREAD KEY,SCRIPT,ENVIRONMENT[,OUTPUT FOLDER])
+eco2_command = $(strip DESIGN=$(1) OUT=$(or $(5),$(ECO2_FOLDER_$(1))/) THREADS=$(call threads,$(1)_eco2,$(2)) \
   $(if $(filter btr_top,$(1)),BLOCK_DIR=$(abspath $(TOP_ECO2_BLOCKS))) $(4) $(OPENROAD) -no_init -exit $(3))
 ECO2_INPUTS_btr_port := $(LEVEL_INPUTS_btr_port)
 ECO2_INPUTS_btr_top := flow/setup.tcl flow/btr_top.tcl constraints/btr_top_func.sdc constraints/btr_top_drive.sdc \
@@ -108,17 +108,23 @@ ECO2_INPUTS_btr_top := flow/setup.tcl flow/btr_top.tcl constraints/btr_top_func.
 define eco2_stage
 $(ECO2_FOLDER_$(1))/$(2): $(call stamp,$(ECO2_FOLDER_$(1))/$(2))
 	@mkdir -p $$(dir $$@)
-	$(call eco2_command,$(1),$(3),$(4),$(7)) > $$(basename $$@).log 2>&1 || (tail -40 $$(basename $$@).log; exit 1)
+	$(call eco2_command,$(1),$(3),$(4),$(7),$(dir $(ECO2_FOLDER_$(1))/$(2))) > $$(basename $$@).log 2>&1 || \
+	  (tail -40 $$(basename $$@).log; exit 1)
 $(call frozen_stamp_rule,$(ECO2_FOLDER_$(1))/$(2),$(4) $(ECO2_INPUTS_$(1)) \
-  $(call hashed,$(addprefix $(ECO2_FOLDER_$(1))/,$(5))) $(6),$(8),$(call eco2_command,$(1),$(3),$(4),$(7)))
+  $(call hashed,$(addprefix $(ECO2_FOLDER_$(1))/,$(5))) $(6),$(8),\
+  $(call eco2_command,$(1),$(3),$(4),$(7),$(dir $(ECO2_FOLDER_$(1))/$(2))))
 endef
 
 # $(call eco2_level,LEVEL)
+# The edge swap and the spare cells are laid out in edge/. The scan restitch then runs on that routed
+# database and writes the level's 9_eco.odb, from which the finish and every view are made.
 define eco2_level
-$(call eco2_stage,$(1),9_eco.odb,eco,flow/eco2.tcl,eco_edges.tsv,\
-  flow/eco2_spares.tcl $(if $(filter btr_top,$(1)),flow/eco2_top_clock.tcl),\
+$(call eco2_stage,$(1),edge/9_eco.odb,eco,flow/eco2.tcl,eco_edges.tsv,\
+  flow/eco_chains.tcl flow/eco2_spares.tcl $(if $(filter btr_top,$(1)),flow/eco2_top_clock.tcl),\
   START=$(ECO2_START_$(1)) EDGES=$(ECO2_FOLDER_$(1))/eco_edges.tsv,\
   $(ECO2_START_$(1)))
+$(call eco2_stage,$(1),9_eco.odb,eco,flow/eco2_scan.tcl,edge/9_eco.odb,flow/eco_chains.tcl,\
+  START=$(ECO2_FOLDER_$(1))/edge/9_eco.odb)
 $(call eco2_stage,$(1),final.odb,final,flow/final.tcl,9_eco.odb,,ECO=1)
 $(call eco2_stage,$(1),$(1).lef,views,flow/abstract.tcl,final.odb,,CORNERS=slow VIEW=lef)
 $(foreach corner,$(ABSTRACT_CORNERS),

@@ -383,11 +383,15 @@ the partition, 56 of 56 at the top).
 
 From release 1.2 the second stage of the ring reset synchronizer at each
 level (``u_ring_reset/reset_reg``) is a falling-edge scan flop
-(``SDFLx1``) in the middle of its level's ``clk_ring`` chain. It takes its
-predecessor's bit half a cycle later, so that chain shifts through one
-flop fewer than it holds (98 shift cycles for the top's chain 7 of 99
+(``SDFLx1``) in the middle of its level's ``clk_ring`` chain, just after
+the first stage (``u_ring_reset/stage1_reg``). Its SE pin is tied high by
+a spare tie cell and its SI pin takes its own D net, so ``scan_en`` does
+not reach it and it takes the first stage's bit in shift and capture
+alike. It takes that bit half a cycle later, so the chain shifts through
+one flop fewer than it holds (98 shift cycles for the top's chain 7 of 99
 flops, 81 for each partition's chain 11 of 82), and after a shift its bit
-equals its predecessor's. An ATPG tool must be given the flop's edge.
+equals its predecessor's. An ATPG tool must be given the flop's edge and
+its tied SE pin.
 
 No ATPG has been run, so there are no patterns and no fault coverage
 figure. The SRAMs are not on the chains and have no built-in self test.

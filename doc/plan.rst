@@ -1458,14 +1458,19 @@ chains come first, with the ``clk_mac`` and ``clk_ring`` chains on the two
 highest of them, and each partition's chains follow in port order.
 
 From release 1.2 the second stage of the ring domain's reset synchronizer
-is a falling-edge scan flop (``SDFLx1``) at each level. It keeps its place
-in the ``clk_ring`` chain of release 1.1, between two rising-edge flops and
-away from both scan ports, so the ports keep their budgets. In shift it
-takes its predecessor's bit half a cycle after that flop, so the chain
-shifts through one flop fewer than it holds, and after a shift its bit
-equals its predecessor's. In capture it takes the first stage at the
-falling edge. The chain tables give each chain's falling-edge flops, and
-the scan flush expects one shift cycle less for each.
+is a falling-edge scan flop (``SDFLx1``) at each level. On ``scan_en`` it
+would take the enable half a period after the rising edge from which the
+enable's budget counts, so its SE pin is tied high and its SI pin takes its
+own D net, the first stage's output. It then takes the first stage's bit in
+either mode, and ``scan_en`` does not reach it. In the ``clk_ring`` chain
+the first stage comes just before it, and the chain goes on from the
+synchronizer's output, the inverse of its QN. Both flops keep their places,
+away from both scan ports, so the ports keep their budgets. In shift the
+second stage takes the first stage's bit half a cycle after that flop, so
+the chain shifts through one flop fewer than it holds, and after a shift
+its bit equals its predecessor's. The chain tables give each chain's
+falling-edge flops, and the scan flush expects one shift cycle less for
+each.
 
 Clock trees
 -----------

@@ -7,13 +7,13 @@ odb = "build/btr_port_eco2/final.odb"
 gds = "build/btr_port_eco2/final.gds"
 
 # FROZEN LAYOUT
-# Release 1.2 swaps one flop for its falling-edge twin of the same footprint and adds spare cells in free
-# space, so pins, outline, the place of every release 1.1 cell and the clock tree stay as release 1.1
-# signed them off.
+# Release 1.2 swaps one flop for its falling-edge twin of the same footprint, adds spare cells in free
+# space and restitches two flops of the ring chain in metal, so pins, outline, the place of every release
+# 1.1 cell and the clock tree stay as release 1.1 signed them off.
 [frozen]
 start = "build/btr_port_eco/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 releases the ring reset on the falling edge of clk_ring, so that a ring frame in the first ring cycle after rst_ring_n rises is taken, and adds spare cells for later metal-only changes"
+reason = "release 1.2 releases the ring reset on the falling edge of clk_ring, so that a ring frame in the first ring cycle after rst_ring_n rises is taken, adds spare cells for later metal-only changes, and takes the falling-edge flop off scan_en with a spare tie cell, since it would take scan_en half a shift period after the edge from which its budget counts"
 except = [
   # Spare flops, clock pins tied low with their other inputs, which the clock tree check counts as
   # added sinks. They sit on no clock net.

@@ -161,7 +161,7 @@ project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels of release 1.0, `--only lock,design,bench` of both levels of releases 1.1 and 1.2, `signoff run --early` at both levels, and the partition flow through global placement with its floorplan check |
 | `make port`, `make top` | release 1.0's level from synthesis through scan, floorplan, power grid, placement, clock tree, routing and fill to GDS, with its views |
 | `make eco`, `make top-eco` | release 1.1: the patched copy (`make eco-src`), its synthesis, the changed registers, the ECO on release 1.0's routed partition and its finish and views (`build/btr_port_eco`); then the top's ECO on release 1.0's routed top with those views (`build/btr_top_eco`). Both need `make port top` first |
-| `make port-eco2`, `make top-eco2` | release 1.2: the patched copy (`make eco2-src`), both levels' synthesis and miter against release 1.1 (`make eco2-registers`), the ECO with the spare cells on release 1.1's routed partition, its finish and views (`build/btr_port_eco2`); then the top's ECO with the trunk fix on release 1.1's routed top (`build/btr_top_eco2`). Both need release 1.1's levels first |
+| `make port-eco2`, `make top-eco2` | release 1.2: the patched copy (`make eco2-src`), both levels' synthesis and miter against release 1.1 (`make eco2-registers`), the ECO with the spare cells on release 1.1's routed partition (`build/btr_port_eco2/edge`), the scan restitch on that routed database, its finish and views (`build/btr_port_eco2`); then the same at the top, whose ECO also fixes the trunk, on release 1.1's routed top (`build/btr_top_eco2`). Both need release 1.1's levels first |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF, each mode's SDC and timing reports of each mode at each corner, of release 1.0 in `build/handoff/btr_port` and `btr_top`, of release 1.1 in `build/handoff/btr_port_eco` and `btr_top_eco`, and of release 1.2 in `build/handoff/btr_port_eco2` and `btr_top_eco2` with the spare cell tables |
 | `make signoff` | rebuilds release 1.0's levels, applies release 1.1's and 1.2's ECOs, then runs `signoff run` on release 1.2's two configurations and the checks of our own (scan flush, four-state reset, layout targets, IR budget, flat timing, paths from `scan_en`) at its levels; fails if any fails |
 | `make signoff-earlier` | the same for release 1.0's and 1.1's four configurations, as release 1.1's run R21 did |
