@@ -264,15 +264,10 @@ asynchronous, and inside the block each is bounded to one core period on
 its way to the synchronizers.
 
 In shift mode ``scan_en`` carries its budget on ``clk_core``, ``clk_mac``
-and ``clk_ring`` alike, because it enables chains of all three. In
-releases 1.0 and 1.1 every one of its sinks meets the budget. In release
-1.2 every sink meets it except the ring reset synchronizer's falling-edge
-second stage at each level (``u_ring_reset/reset_reg``), which takes
-``scan_en`` at the falling edge of ``clk_ring``. At SS the flat path from
-the top's ``scan_en`` pin to that flop in a partition misses by up to
-1,011 ps, so until the flop is taken off ``scan_en`` the tester must
-settle ``scan_en`` within 3.9 ns of a rising edge of ``clk_ring`` (figures
-and runs in Open and estimated figures).
+and ``clk_ring`` alike, because it enables chains of all three, and every
+one of its sinks meets it at both levels of every release. The ring reset
+synchronizer's falling-edge second stage of release 1.2 is not a sink,
+since its SE pin is tied high (Scan and test).
 
 Resets
 ======
@@ -428,8 +423,11 @@ nearest each level's ring reset synchronizer also holds an ``SDFLx1``.
        265.2, 313.1 and 361.0. None is in a channel. The ``SDFLx1`` is in
        cluster 3 at (165.8, 157.9)
 
-The hand-off folder of each level lists every spare with its master and
-place (``spares.tsv``). The spare flops are on no clock net and in no
+The hand-off folder of each level lists every free spare with its master
+and place (``spares.tsv``). Release 1.2 uses one ``TIEHIx1`` at each level
+to tie the ring reset flop's SE pin (``spare_c13_tiehi_0`` in the
+partition and ``spare_c03_tiehi_0`` at the top), which the tables leave
+out. The spare flops are on no clock net and in no
 chain. A fix that uses one must join it to its clock leaf and stitch it
 into the chain of its domain.
 

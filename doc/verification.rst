@@ -337,7 +337,8 @@ to fail on a broken input before it was trusted.
      - the shift constraints of releases 1.0 to 1.2, which hold
        ``scan_en`` at 1 (no path), its budget on ``clk_core`` alone (84
        sinks of the ring chain without a hold path), 40% on ``clk_ring``,
-       99% on ``clk_core`` (negative slack)
+       99% on ``clk_core`` (negative slack), and release 1.2's layouts
+       before the ring reset flop was taken off ``scan_en`` (negative slack)
 
 ``scripts/timing_summary.py`` gathers the hand-off timing reports of a
 level (``flow/timing_report.tcl``, each mode at each corner in a session of

@@ -52,15 +52,15 @@ btr_port_eco2,bench_symbols_per_cycle_port3,11.7096
 btr_port_eco2,cell_area_um2,5627.4
 btr_port_eco2,core_area_um2,11349.7
 btr_port_eco2,die_area_um2,11827.3
-btr_port_eco2,excepted_endpoints,7706
+btr_port_eco2,excepted_endpoints,7704
 btr_port_eco2,exceptions,13
 btr_port_eco2,hold_slack_ns,0.005175
 btr_port_eco2,max_delays_ns,10.941
 btr_port_eco2,period_ns,0.941
 btr_port_eco2,power_mw,31.3678
-btr_port_eco2,setup_slack_ns,-0.612466
+btr_port_eco2,setup_slack_ns,0.012814
 btr_port_eco2,synth_cells,38207
-btr_port_eco2,timed_endpoints,19099
+btr_port_eco2,timed_endpoints,19098
 btr_port_eco2,wire_length_um,142551
 btr_top,bench_cycles,8082
 btr_top,bench_steady_end_ns,3676.07
@@ -115,13 +115,13 @@ btr_top_eco2,bench_symbols_per_cycle_port3,11.7096
 btr_top_eco2,cell_area_um2,2212.57
 btr_top_eco2,core_area_um2,74180.6
 btr_top_eco2,die_area_um2,75431.1
-btr_top_eco2,excepted_endpoints,9402
+btr_top_eco2,excepted_endpoints,9400
 btr_top_eco2,exceptions,21
 btr_top_eco2,hold_slack_ns,0.005535
 btr_top_eco2,max_delays_ns,10.941
 btr_top_eco2,period_ns,0.941
 btr_top_eco2,power_mw,141.365
-btr_top_eco2,setup_slack_ns,-0.907196
+btr_top_eco2,setup_slack_ns,0.03764
 btr_top_eco2,synth_cells,11936
-btr_top_eco2,timed_endpoints,14822
+btr_top_eco2,timed_endpoints,14821
 btr_top_eco2,wire_length_um,138965
