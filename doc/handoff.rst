@@ -28,9 +28,9 @@ are new: the ring reset's second synchronizer stage takes the falling edge
 of ``clk_ring``, spare cells stand in free space, and at the top the core
 clock trunk has nine more buffers (Temagami-BTR integration notes).
 
-Release 1.2 is commit ``56c79c6``, and its views were rebuilt by ``make
-signoff`` on a fresh clone of it from an empty build folder (run R24,
-``signoff run --release`` S19 and S20). Their netlists, SPEF, GDS (but for
+Release 1.2 was first delivered as commit ``56c79c6``, and its views were
+rebuilt by ``make signoff`` on a fresh clone of it from an empty build
+folder (run R24, ``signoff run --release`` S19 and S20). Their netlists, SPEF, GDS (but for
 its date records), the partition's Liberty and LEF views and the spare
 tables are the same as those of the development build where S17 and S18
 were signed off. The top's LEF abstract is the same as release 1.1's byte
@@ -44,9 +44,12 @@ next.
 
 The shift-mode SDC views leave ``scan_en`` free and time it on every
 chain's clock with half the period as its budget, as the shift constraints
-of releases 1.0 and 1.1 do. The other views are as R24 built them. With these constraints both release 1.2 levels give SIGNOFF
-OPEN (S21, S22), because ``scan_en`` reaches the falling-edge ring reset
-flops too late (Temagami-BTR integration notes, Port budgets).
+of releases 1.0 and 1.1 do. To meet that budget the ring reset
+synchronizer's falling-edge flop at each level was taken off ``scan_en``
+by a metal-only stage on release 1.2's routed databases (run R27). The
+views of both levels were written anew from that layout, and ``make
+signoff`` on them gives SIGNOFF PASS at both levels (R28). The spare
+tables leave out the two tie cells that the stage used.
 
 Release 1.1
 ===========

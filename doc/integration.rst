@@ -436,12 +436,10 @@ Open and estimated figures
 
 Both levels of release 1.1 give SIGNOFF PASS in the release run R21 and
 with ``--release`` (S15, S16), and flat timing across them passes in both
-modes. Both levels of release 1.2 give SIGNOFF PASS in the release run R24
-and with ``--release`` (S19, S20), and flat timing across them passes in
-both modes. Those runs held ``scan_en`` at 1 in shift mode. With the shift
-constraints of this hand-off, which time it, both levels of release 1.2
-give SIGNOFF OPEN (S21, S22), open in ``slack`` and, at the top, in
-``levels``, since the partition is open. What remains open:
+modes. Both levels of release 1.2 give SIGNOFF PASS in ``make signoff``
+(R28) with the shift constraints of this hand-off, which time
+``scan_en``, and flat timing across them passes in both modes. What
+remains open:
 
 .. list-table::
    :header-rows: 1
@@ -451,16 +449,6 @@ give SIGNOFF OPEN (S21, S22), open in ``slack`` and, at the top, in
      - Figure
      - Target
      - Run
-   * - ``scan_en`` at the falling-edge ring reset flop, release 1.2
-     - setup in shift mode -612 ps at SS in the partition, -581 ps at the
-       top's own flop, -907 ps at a partition's ``scan_en`` pin from the
-       top and -1,011 ps in flat timing. The flop takes ``scan_en`` half a
-       period after the edge from which its budget counts, so no layout
-       can meet it. The repair
-       is a metal-only ECO that ties the flop's SE high and takes its SI
-       from its own D net, which is not built
-     - 50% of 10 ns
-     - S21, S22, R25
    * - Hold cells at the top
      - 2,369 delay cells, most of them on the ADC inputs, which carry no
        minimum input delay; a chip that guarantees the ADC data a minimum

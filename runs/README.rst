@@ -553,6 +553,46 @@ rest on its typical-only view and are estimates.
      - 0
      -
      - `r14_scan_enable`_
+   * - R27
+     - release 1.2
+     - ``make port-eco2`` and ``make top-eco2`` at ``a54450c`` on R25's folder: release 1.2's edge ECO again (same tables and report as R25), then the scan restitch at each level (0 cells changed, 7 nets routed, 0 router markers on them), finish, views, GDS and reports
+     - +12.8, +37.6
+     - 0
+     - +5.2, +5.5
+     -
+     - 0
+     -
+     - `r15_scan_restitch`_
+   * - S27
+     - ``btr_port_eco2``
+     - sign-off of R27: every check passes but ``slack``, whose three pending rows no longer hold a miss, and ``record`` (setup slack and excepted endpoints moved)
+     - +12.8
+     - 0
+     - +5.2
+     -
+     - 0
+     - 5,627.4
+     - `r15_scan_restitch`_
+   * - S28, S29
+     - ``btr_port_eco2``, ``btr_top_eco2``
+     - ``--only slack,exceptions,constrained,record --record`` of R27 with the pending rows cleared: each passes, new figures recorded
+     - +12.8, +37.6
+     - 0
+     - +5.2, +5.5
+     -
+     -
+     -
+     - `r15_scan_restitch`_
+   * - R28
+     - release 1.2
+     - ``make signoff`` at ``76b4a0c`` on R27's folder, no stage rerun: SIGNOFF PASS at ``btr_port_eco2`` (S30, 30 checks) and ``btr_top_eco2`` (S31, 32 checks), all 12 own checks pass, exit 0 in 47 m 38 s; ``--release`` passes on both levels (S32, S33)
+     - +12.8, +37.6
+     - 0
+     - +5.2, +5.5
+     -
+     - 0
+     -
+     - `r15_scan_restitch`_
 
 .. _r01_synthesis: r01_synthesis.rst
 .. _r02_partition_place: r02_partition_place.rst
@@ -568,6 +608,7 @@ rest on its typical-only view and are estimates.
 .. _r12_release_1_2: r12_release_1_2.rst
 .. _r13_release_1_2_run: r13_release_1_2_run.rst
 .. _r14_scan_enable: r14_scan_enable.rst
+.. _r15_scan_restitch: r15_scan_restitch.rst
 
 The bench's figures come from ``signoff run --only lock,design,bench,mutants``
 at both levels on the commit that adds this table: bench 17 of 17 items at
@@ -588,7 +629,10 @@ Its shift constraints held ``scan_en`` at 1. With shift mode timing
 ``scan_en``, the sign-off of release 1.2's layouts rebuilt on this machine
 (R25) is SIGNOFF OPEN at both levels (S21, S22), because the falling-edge
 ring reset flop takes ``scan_en`` half a period after the edge from which
-its budget counts (`r14_scan_enable`_).
+its budget counts (`r14_scan_enable`_). A metal-only stage on release
+1.2's routed databases takes that flop off ``scan_en`` at each level (R27),
+and ``make signoff`` then gives SIGNOFF PASS at both levels (R28,
+`r15_scan_restitch`_).
 
 Release 1.1
 -----------

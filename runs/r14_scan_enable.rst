@@ -318,3 +318,8 @@ The layouts of R25's release 1.2 levels, from the final stage of each:
 
 .. image:: images/btr_top_eco2_r25.png
    :width: 600
+
+The repair was built later as a stage of its own, R27
+(`r15_scan_restitch`_).
+
+.. _r15_scan_restitch: r15_scan_restitch.rst

@@ -27,80 +27,80 @@ Ring reset release). The same ECO adds clusters of spare cells at both
 levels for later metal-only fixes, and fixes five tree pins of the top's
 own `clk_core` trunk that were far over 60 ps of slew at SS. The RTL and
 bench changes are patches in `eco2/`, applied after release 1.1's in
-`eco/`, the ECO is one scripted stage at each level (`flow/eco2.tcl`), and
+`eco/`, the ECO is one scripted stage at each level (`flow/eco2.tcl`) with a
+metal-only restitch after it (`flow/eco2_scan.tcl`, below), and
 the levels are signed off as `btr_port_eco2` and `btr_top_eco2`.
 
-Release 1.2 is commit `56c79c6`. `make signoff` on a fresh clone of it,
-from an empty build folder and in an empty environment, rebuilt release
-1.0's levels, applied release 1.1's and 1.2's ECOs and gave SIGNOFF PASS
-at `btr_port_eco2` (30 checks) and `btr_top_eco2` (32 checks) with
-every check of our own passing, exit 0 in 3 h 55 m (R24 in `runs/`).
+Release 1.2 was first delivered as commit `56c79c6`. `make signoff` on a
+fresh clone of it, from an empty build folder and in an empty environment,
+rebuilt release 1.0's levels, applied release 1.1's and 1.2's ECOs and gave
+SIGNOFF PASS at `btr_port_eco2` (30 checks) and `btr_top_eco2` (32 checks)
+with every check of our own passing, exit 0 in 3 h 55 m (R24 in `runs/`).
 `signoff run --release` passes on both levels of that build (S19, S20).
-Every stage output of R24 is the same as on the development build where
-the ECOs were made (R22, R23), and every sign-off figure equals S17's and
+Every stage output of R24 is the same as on the development build where the
+ECOs were made (R22, R23), and every sign-off figure equals S17's and
 S18's. The shift constraints of those runs held `scan_en` at 1.
 
 Shift mode now leaves `scan_en` free and times it on the clock of every
 chain that it enables, with the plan's budget of half the 10 ns period, at
 both levels and in every sign-off configuration, and
 `scripts/scan_enable.py` checks that every sink of `scan_en` has a setup
-and a hold path within that budget. With these constraints, sign-off of
-release 1.2's unchanged layouts, rebuilt on this machine from an empty
-build folder (R25), gives SIGNOFF OPEN at `btr_port_eco2` (S21, 28 checks
-pass) and at `btr_top_eco2` (S22, 29 checks pass), open in `slack` and, at
-the top, in `levels`, since the partition is open. Every sink meets the
-budget except the ring reset synchronizer's falling-edge second stage,
-which release 1.2 added at each level. That flop takes `scan_en` at the
-falling edge of `clk_ring`, half a period after the edge from which the
-budget counts, and misses by 612 ps at SS in the partition and 581 ps at
-the top, where the partitions' `scan_en` pins miss by up to 907 ps. No
-layout can meet that. The metal-only repair in the run record
-`runs/r14_scan_enable.rst` is not built, the misses stand in
-`signoff/pending`, and `make signoff` fails on our own `scan_en` check and
-on flat timing. Releases 1.0 and 1.1 meet the budget at every sink.
+and a hold path within that budget. On release 1.2's layouts the ring
+reset synchronizer's falling-edge second stage missed it at each level,
+since it took `scan_en` half a period after the edge from which the budget
+counts (S21, S22, run record `runs/r14_scan_enable.rst`). A metal-only
+stage on release 1.2's routed databases (`flow/eco2_scan.tcl`) now takes
+that flop off `scan_en`: its SE pin is tied high from a spare tie cell, its
+SI pin takes its own D net, and the ring chain is restitched around it. No
+cell is added or moved, and seven nets are routed again at each level
+(R27, `runs/r15_scan_restitch.rst`).
 
-S21 and S22 ran with the constraints and configurations of commit
-`25c15c2`, which later commits keep. The table gives S21's and S22's
-figures and those of our own checks on R25 where it names those runs, and
-S17's and S18's elsewhere. S21 and S22
-give the same figures as S17 and S18 except that R25's partition differs
-slightly from the one signed off in S17 (0.004 ps of setup slack, 0.2 ps
-of port skew, 1 um of wire and 0.3 uW of power).
+Release 1.2 with the restitch is commit `76b4a0c`. `make signoff` at that
+commit, on R27's build folder, found every stage up to date and gave
+SIGNOFF PASS at `btr_port_eco2` (30 checks, S30) and `btr_top_eco2` (32
+checks, S31), with all 12 checks of our own passing, `scan_en` and flat
+timing among them, exit 0 in 47 m 38 s (R28). `signoff run --release`
+passes on both levels of that build (S32, S33). The restitch has not been
+built from an empty build folder. R25 built every stage from empty at
+commit `3cf9878`, and R27 reran release 1.2's ECO stages and all after them,
+whose edge ECO gave the same tables and report as R25's. The table gives
+R28's figures, and those of the earlier runs named where the restitch does
+not touch them.
 
 | Target | Specification | Release 1.2 | Run |
 |---|---|---|---|
 | Ring frame in the first ring cycle after `rst_ring_n` rises | taken, whichever half of the cycle the pin rose in (interface, Requests that meet) | taken: bench `test=resets_mid` (frame 0 at MAC edge 456) and 28 ring reset events in `test=reset_min +cross=ring` fail on 1.1 and pass on 1.2 | S17, S18 bench |
 | Start phase of a weak return, loop-timed ONU | within 1/8 symbol for returns up to 680 frames (85 ms) later (plan, Frame reference; review finding R4-3) | within 0.008 symbol in the model's table, as release 1.1 | model |
 | Throughput per port | at least 11.7 symbols per cycle | 11.709 (lowest port) | S17 bench `test=workload` |
-| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | func: setup +12.8 ps (SS), hold +5.2 ps (FF); shift: one miss, below | S21 |
-| Timing, top on the partition's views | 941 ps, no miss | func: setup +37.6 ps (SS), hold +5.5 ps (FF) (release 1.1: +33.7 and +5.5 ps); shift: five misses, below | S22 |
-| `scan_en` to the scan flops' and clock gates' enables, shift mode | half the 10 ns period on each chain's clock, setup and hold, every sink | partition: 3,682 of 3,683 sinks, hold +23.5 ps (FF); the falling-edge ring reset flop misses setup by 612 ps (SS). Top: 2,353 of 2,358, hold +28.6 ps (FF); its own falling-edge flop misses by 581 ps and the partitions' `scan_en` pins by up to 903 ps (SS). Releases 1.0 and 1.1 meet it at every sink | S21, own (R25) |
-| Port-register skew, top | 5% of the period (47.05 ps) | func: 38.4 ps (SS), 31.8 ps (TT), 27.3 ps (FF), none over (release 1.1: 40.9 ps at SS); shift: 38.4 ps (SS) against 500 ps | S22 |
-| Clock-pin slew, top | at most 60 ps at TT | 42.7 ps, none over | S18 |
+| Timing, partition, both modes, SS/TT/FF | 941 ps, no setup or hold miss | func: setup +12.8 ps (SS), hold +5.2 ps (FF); shift: setup +3,902.5 ps (SS), hold +5.2 ps (FF) | S30 |
+| Timing, top on the partition's views | 941 ps, no miss | func: setup +37.6 ps (SS), hold +5.5 ps (FF) (release 1.1: +33.7 and +5.5 ps); shift: setup +3,568.6 ps (SS), hold +5.5 ps (FF) | S31 |
+| `scan_en` to the scan flops' and clock gates' enables, shift mode | half the 10 ns period on each chain's clock, setup and hold, every sink | every sink. Partition: 3,682 sinks, setup +3,888.2 ps (SS), hold +23.5 ps (FF). Top: 2,357 sinks, +3,582.5 ps (SS, `u_port1/scan_en`), +28.7 ps (FF). The falling-edge ring reset flops are not sinks: their SE pins are tied high (R27). Releases 1.0 and 1.1 meet it at every sink | own (R28) |
+| Port-register skew, top | 5% of the period (47.05 ps) | func: 38.4 ps (SS), 31.8 ps (TT), 27.3 ps (FF), none over (release 1.1: 40.9 ps at SS); shift: 38.4 ps (SS) against 500 ps | S31 |
+| Clock-pin slew, top | at most 60 ps at TT | 42.7 ps, none over | S31 |
 | `clk_core` trunk pins of the top | not checked by sign-off | 53 ps or less at SS in the trace session (release 1.1: 130 to 165 ps at five pins) | R23 |
-| Data-pin slew, top | Liberty's 0.32 ns | 0.270 ns at SS, none over | S18 |
-| Top die area | at most 76,500 um2 | 75,431 um2 (385.344 x 195.75 um), unchanged | S18 |
-| Static IR drop, top, from the bumps | at most 1.6% | 1.33% (9.33 mV) VDD, 1.30% (9.08 mV) VSS | S18 |
-| Top and partition drop at 1.25 times the power | at most 21 mV | 17.08 mV VDD, 16.57 mV VSS (top 9.33 and 9.08 mV plus partition 4.33 and 4.18 mV, times 1.25) | own |
-| Flat timing across the levels | no miss | func: setup +15.4 ps (SS), hold +5.2 ps (FF); shift: hold +5.2 ps (FF), and setup misses at the five falling-edge ring reset flops, worst -1,011 ps (SS, `scan_en` to `u_port1`'s); 0 drivers unannotated; the tied-low clock pins of the spare flops are left out | own (R25) |
-| DRC, routing, LVS, top | no class beyond a stock block's | 0 DRC markers, 0 routing faults, LVS pass | S18 |
-| Frozen layout, ECO against release 1.1 | pins, pin order, outline, placement, clock tree kept but for the listed cells | partition: 196 added (spares), 1 resized (the ring reset flop), 0 moved, 60 nets rerouted; top: 322 added (spares and nine trunk buffers), 5 resized (the ring reset flop and four trunk buffers, three of them moved up to 1.4 um), 0 removed, 95 nets rerouted | S17, S18 |
-| Gate-level runs, crossings, equivalence, top | pass | pass | S18 |
-| Spare cells | for metal-only fixes | 15 clusters (211 cells) in the partition, 24 (337 cells) at the top | R22, R23 |
+| Data-pin slew, top | Liberty's 0.32 ns | 0.270 ns at SS, none over | S31 |
+| Top die area | at most 76,500 um2 | 75,431 um2 (385.344 x 195.75 um), unchanged | S31 |
+| Static IR drop, top, from the bumps | at most 1.6% | 1.33% (9.33 mV) VDD, 1.30% (9.08 mV) VSS | S31 |
+| Top and partition drop at 1.25 times the power | at most 21 mV | 17.08 mV VDD, 16.57 mV VSS (top 9.33 and 9.08 mV plus partition 4.33 and 4.18 mV, times 1.25) | own (R28) |
+| Flat timing across the levels | no miss | func: setup +15.4 ps (SS), hold +5.2 ps (FF); shift: setup +3,495.5 ps (SS), hold +5.2 ps (FF); 0 drivers unannotated; the tied-low clock pins of the spare flops are left out | own (R28) |
+| DRC, routing, LVS, top | no class beyond a stock block's | 0 DRC markers, 0 routing faults, LVS pass | S31 |
+| Frozen layout, ECO against release 1.1 | pins, pin order, outline, placement, clock tree kept but for the listed cells | partition: 197 added (spares), 1 resized (the ring reset flop), 0 moved, 63 nets rerouted; top: 323 added (spares and nine trunk buffers), 5 resized (the ring reset flop and four trunk buffers, three of them moved up to 1.4 um), 0 removed, 103 nets rerouted | S30, S31 |
+| Gate-level runs, crossings, equivalence, top | pass | pass | S31 |
+| Spare cells | for metal-only fixes | 15 clusters (211 cells) in the partition, 24 (337 cells) at the top; one `TIEHIx1` at each level ties the ring reset flop's SE (R27) | R22, R23, R27 |
 | Top hold cells | a few hundred | 2,369 `HB4xp67` delay cells (missed in release 1.0; three attempts recorded) | R17g |
-| Channels between partitions | at most 10 um | 9.792 um, no cell in them | own |
-| SLVT share | at most 28% of cells | 6.51% partition, 0.71% top, 6.02% all levels | own |
-| Scan flush | every chain | 12 of 12 (partition, the ring chain through 81 shifts for 82 flops), 56 of 56 (top) | own |
-| Four-state reset | no control output unknown | none at either level | own |
-| Clock-pin slew, partition | at most 60 ps at TT | 27.0 ps, none over | S17 |
-| Port-register skew, partition | 5% of the period (47.05 ps) | func: 23.5 ps (SS), 17.5 ps (TT), 15.8 ps (FF); shift, where every scan flop is a port register: 46.2 ps (SS) against 500 ps | S21 |
-| Partition utilization | 56% on the final routed partition | 56.69% (6,434.0 of 11,349.7 um2), spares included | own |
-| Partition die area | at most 11,921 um2 | 11,827 um2 (86.40 x 136.89 um), unchanged | S17 |
-| Static IR drop, partition | at most 0.8% | 0.62% (4.33 mV) VDD, 0.60% (4.18 mV) VSS | S17 |
-| Power at TT, steady window | | 31.4 mW a partition, 141.4 mW the top with its four partitions | S17, S18 |
-| Coverage | 90% of lines and branches | 97.6% and 95.1% (partition), 98.3% and 96.6% (top) | S17, S18 |
-| Mutants | 85% of all, 70% of control | 90% and 85% (partition), 100% and 95% (top) | S17, S18 |
-| Crossings, gate-level runs, equivalence, DRC, LVS, frozen, partition | pass | pass | S17 |
+| Channels between partitions | at most 10 um | 9.792 um, no cell in them | own (R28) |
+| SLVT share | at most 28% of cells | 6.51% partition, 0.71% top, 6.02% all levels | own (R28) |
+| Scan flush | every chain | 12 of 12 (partition, the ring chain through 81 shifts for 82 flops), 56 of 56 (top) | own (R28) |
+| Four-state reset | no control output unknown | none at either level | own (R28) |
+| Clock-pin slew, partition | at most 60 ps at TT | 27.0 ps, none over | S30 |
+| Port-register skew, partition | 5% of the period (47.05 ps) | func: 23.5 ps (SS), 17.5 ps (TT), 15.8 ps (FF); shift, where every scan flop is a port register: 46.2 ps (SS) against 500 ps | S30 |
+| Partition utilization | 56% on the final routed partition | 56.69% (6,434.0 of 11,349.7 um2), spares included | own (R28) |
+| Partition die area | at most 11,921 um2 | 11,827 um2 (86.40 x 136.89 um), unchanged | S30 |
+| Static IR drop, partition | at most 0.8% | 0.62% (4.33 mV) VDD, 0.60% (4.18 mV) VSS | S30 |
+| Power at TT, steady window | | 31.4 mW a partition, 141.4 mW the top with its four partitions | S30, S31 |
+| Coverage | 90% of lines and branches | 97.6% and 95.1% (partition), 98.3% and 96.6% (top) | S30, S31 |
+| Mutants | 85% of all, 70% of control | 90% and 85% (partition), 100% and 95% (top) | S30, S31 |
+| Crossings, gate-level runs, equivalence, DRC, LVS, frozen, partition | pass | pass | S30 |
 
 Release 1.1 is commit `2f84e76`: `make signoff` on a fresh clone of it
 rebuilt release 1.0 and both ECOs from an empty build folder and gave
@@ -219,23 +219,8 @@ levels must be cleaned (`make clean-port clean-top`).
 
 ## Open items
 
-`signoff/pending` lists the shift-mode setup misses of release 1.2 at both
-levels, which are open. These remain open, each recorded in `runs/`:
+`signoff/pending` is empty. These remain open, each recorded in `runs/`:
 
-- `scan_en` reaches the ring reset synchronizer's falling-edge second
-  stage, which release 1.2 added at each level, half a period after the
-  rising edge from which its budget counts. Sign-off misses setup in shift
-  mode at every corner (S21: -612.5 ps at SS in the partition; S22:
-  -907.2 ps at SS at a partition's `scan_en` pin, and -580.9 ps at the
-  top's own flop in our own check), flat timing misses by up to 1,011 ps,
-  and our own `scan_en` check fails at both levels. No layout can meet
-  it. The metal-only repair, which restitches the ring chain so that the
-  flop's SI is its own D net and ties its SE high from a spare tie cell,
-  is described in `runs/r14_scan_enable.rst`. On copies of the final
-  netlists so edited, the scan flush passes at both levels, but the ECO
-  is not built. Until it is, `make signoff` fails on our own `scan_en`
-  check at both levels and on flat timing, and a tester must settle
-  `scan_en` within 3.9 ns of a rising edge of `clk_ring`
 - the SDC views that the flow writes list the two SRAM derates in either
   order from one session to the next (R24). The constraints are the same,
   but the files are not equal byte for byte between builds
@@ -259,7 +244,8 @@ levels, which are open. These remain open, each recorded in `runs/`:
   inserted, 2,369 left after routing)
 - the router reads release 1.0's 14 widened channel nets at their rule's
   width and reports markers on the unchanged top; the top's ECOs keep
-  their wires (R20, R23)
+  their wires (R20, R23). It read 19 after release 1.2's ECO and 20 after
+  the restitch, the added one on the widened net `net2344` (R27)
 - review finding R5-1: with `rst_core_n` and `rst_ring_n` released
   together the first ring frame may come back with the error bit, which
   the interface allows; the bench's four joint releases all came back
