@@ -265,7 +265,10 @@ its way to the synchronizers.
 
 In shift mode ``scan_en`` carries its budget on ``clk_core``, ``clk_mac``
 and ``clk_ring`` alike, because it enables chains of all three, and every
-one of its sinks meets it at both levels of every release. The ring reset
+one of its sinks meets it at both levels of every release. In release 1.2
+the worst setup slack from ``scan_en`` is +3,888.2 ps in the partition and
++3,582.5 ps at the top at SS, and the worst hold slack +23.5 ps and
++28.7 ps at FF (our own ``scan_en`` check in R28). The ring reset
 synchronizer's falling-edge second stage of release 1.2 is not a sink,
 since its SE pin is tied high (Scan and test).
 
